@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in
+it, working from the requirements and the plan alone. Each finding below
+came with a failing case. The plan carries every fix. The last column
+names the test or run that covers the finding, and its result so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A core-only reset in the middle of a strip reply leaves beats of the
+       old reply in flight, which the core takes as the start of the next
+       reply, so every later transfer is offset. An fs-only reset drops
+       requests that the core still waits for, and the block hangs.
+     - high
+     - The fs side counts owed beats, cleared only by an fs reset, and
+       drops them after a core-only reset. An fs reset reaches the core as
+       a synchronized flag that flushes the core FIFO halves. The
+       sequencer abandons the picture in flight.
+     - bench runs ``core_reset`` and ``fs_reset``, each in mid-strip with
+       a transfer in the first cycle after release
+   * - R2
+     - The output unit's gate closes with ``coef_valid`` high and
+       ``coef_ready`` low; when ready rises, the VLC takes the same word
+       on every cycle through blanking. The same holds for fill and
+       request registers. An fs-side gate enabled from core state has no
+       synchronizer.
+     - high
+     - Port valid, ready and data registers are never behind a gate that
+       can close on a pending handshake. A gate closes only when its
+       unit's pending work is done. fs gates use fs state only.
+     - bench run ``backpressure``, with ``coef_ready`` low across the end
+       of a picture and into idle
+   * - R3
+     - A coarse vector at -32 or +-12 makes the refine read column X - 33
+       (the strip being written) or rows outside the stored window, so
+       the result depends on fill timing.
+     - high
+     - Every coarse or refine position whose pixels, taps included, leave
+       the picture or the window is skipped, in the model too.
+     - bench run ``edges``, with content that puts the coarse winner on
+       each corner of the grid
+   * - R4
+     - With one fetch per strip, the WIN ring frees a strip only when the
+       refine ends, and DEC is fed from the same beats, so a strip and a
+       frame-store round trip sit in series before every coarse search.
+     - high
+     - Each strip is fetched twice, once decimated into DEC during
+       coarse(k) and once at full resolution into WIN during refine(k).
+     - bench run ``workload`` with the bench frame store at its stated
+       latency (figure ``bench_mb_cycles``)
+   * - R5
+     - The residual formed by refine in one slot is used by the transform
+       in the next, but 4,608 bits a macroblock have no memory to hold
+       them.
+     - high
+     - The residual subtractor runs at the head of the transform stage
+       from CUR slot k and PRED slot k. CUR has four slots.
+     - bench run ``workload``, and the memory conflicts of the interface
+       document in ``backpressure``
+   * - R6
+     - Eight lanes need two CUR words a cycle. A B macroblock then needs
+       2,240 CUR reads, which either saturate CUR or overrun the refine
+       budget on one port.
+     - high
+     - The refine keeps the current row segment in registers and
+       evaluates every position of a step on it, about 320 CUR reads a
+       macroblock on one port.
+     - bench run ``workload`` (``bench_mb_cycles``)
+   * - R7
+     - With raster packing, a coarse pass spans three candidate rows for
+       P = 35, 37, 38 and 39, so a chain that splits once gives wrong
+       SADs and the preload overflows.
+     - high
+     - A pass ends at its second row boundary and the PEs past it idle.
+     - unit runs of ``coarse_array`` against the model at P = 24, 32, 35
+       and 40, outside sign-off, since the bench cannot override
+       parameters
+   * - R8
+     - Core-to-fs Gray pointers bounded by one destination period
+       (9.259 ns) step every 8.474 ns, so the fs side can sample a
+       pointer mid-step and read an unwritten entry.
+     - medium
+     - Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
+       of at most 8.0 ns, with ``set_false_path -hold``.
+     - sign-off timing in ``func`` at both corners; the crossing list of
+       the fill unit's specification
+   * - R9
+     - SRAM clocks taken off the tree and clocked early show at least
+       0.8 ns of skew against 0.6 ns. The binding hold is DIN at about
+       1.05 ns at the slow corner.
+     - high
+     - SRAM clock pins stay in the balanced tree and count in the skew
+       figure. About 400 live inputs get 0.5 to 0.75 ns of delay cells,
+       budgeted in cells and area.
+     - clock skew and insertion script at every corner; sign-off hold at
+       slow and fast
+   * - R10
+     - A north row of WIN0, WIN1 and TRA needs 2,069 um with 40 um
+       channels, but a core for 0.60 mm2 of cells is only 2,034 um wide.
+     - medium
+     - TRA moves to mid-east, stacked with WQM. The north row holds WIN0
+       and WIN1 (1,569 um).
+     - CI floorplan check (macros inside the core, channels, orientation)
+   * - R11
+     - DEC against the west edge splits the west ports and the
+       ``fs_clk`` tree around a block that nothing crosses, a detour of
+       about 1,600 um.
+     - medium
+     - DEC is set back from the west edge behind a continuous band for
+       ``fs_interface``. ``fs_clk`` enters mid-west in that band.
+     - ``fs_clk`` insertion delay and skew from the clock script
+   * - R12
+     - The range [-32, +31.5] was given f_code 2, which covers only
+       [-16, +15.5], so a vector such as (+20, 0) could not be coded.
+     - medium
+     - f_code 3 horizontally and 2 vertically, stated in the interface
+       document.
+     - bench run ``edges``, with a vector beyond +16 horizontally
+   * - R13
+     - The flow platform's don't-use list bans sg13g2_slgcp_1 and
+       sg13g2_lgcp_1, so the RTL clock gates would fall outside the cell
+       lists.
+     - medium
+     - The generated clock-cell list, made from the kit, includes
+       sg13g2_slgcp_1.
+     - cell-list script on the final netlist
+
+Found sound: the macroblock period (2,913 cycles available), memory word
+counts, window geometry, the 14-bit coarse accumulator, macro area
+(0.862 mm2) and width, pin edges (all signal pins on each macro's south
+edge, Metal2), SRAM read paths with a register at the pins, port budgets,
+pin counts per edge (168 west, 71 east, 18 south), low-delay latency and
+an idle ratio near 10% from the library's clock-pin energies.
