@@ -179,7 +179,9 @@ ignored.
 
 A picture is one PICTURE packet followed by exactly width x height
 MACROBLOCK packets, one per macroblock in raster order. Packets with
-other opcodes are accepted and dropped.
+other opcodes are accepted and dropped, and so is a MACROBLOCK packet
+beyond the picture's count or while no picture is open (after a reset,
+until the next PICTURE packet).
 
 The command decoder holds a PICTURE or MATRIX packet at the port, with
 ``cmd_ready`` low, until the last macroblock of the picture in flight has
@@ -222,15 +224,19 @@ The frame store answers every request with exactly width x height fill
 beats, in the order of the requests, row by row from the top, left to
 right within a row. A beat carries eight pixels of one row. Requested
 rectangles always lie inside the picture. The frame store may take any
-time to answer and may stall at any beat.
+time to answer and may stall at any beat. Its answer time is counted from
+the cycle in which it takes the request to the cycle in which it offers
+the first beat.
 
 For each macroblock the block requests, in this order within its fill
 work: the current macroblock (Y 2 x 16, Cb 1 x 16, Cr 1 x 16), the
 decimation strips of the reference windows for the coarse search (16
 columns by up to 40 rows each, or the first three strips at the start of a
 row), the full-resolution strips for the refine, and the chroma reference
-rows of each chosen vector (2 words by up to 17 rows, per plane and
-reference). About 520 beats a macroblock in B pictures.
+rows of each reference's final vector (1 or 2 words by 16 or 17 rows, per
+plane and reference). In B pictures both references' chroma is fetched
+before the mode is known, and the beats of an unused direction are
+dropped. About 520 beats a macroblock in B pictures.
 
 Reconstruction beats
 --------------------
@@ -281,7 +287,9 @@ Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer. While a domain is in reset,
 every port of that domain holds ``valid`` and ``ready`` low, and the ports
 of the other domain that lead into it do too, so no port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The one exception is
+``fill_ready`` during a core reset: the beats it takes then are owed beats,
+which the fs side drops without passing them on.
 
 .. list-table::
    :header-rows: 1
@@ -293,10 +301,12 @@ transfer while the logic behind it is in reset.
        MACROBLOCK packets, the picture parameters and the coefficient
        output. The weighting matrices in WQM are kept but must be reloaded
        before they are relied on. The fs side keeps its owed-beat count;
-       ``req_valid`` and ``recon_valid`` fall once the queued words have
-       gone. After release, the fs side accepts and drops the beats still
-       owed for requests made before the reset, and only then passes fill
-       beats on. The block then waits for a PICTURE packet.
+       ``recon_valid`` falls. A request word already held in the
+       ``req_data`` register stays until the frame store takes it, and its
+       beats are owed like the others. From the start of the reset, the fs
+       side accepts and drops the beats still owed for requests made
+       before it, and passes fill beats on only once the count is zero.
+       The block then waits for a PICTURE packet.
    * - ``fs_rst_n`` low
      - The fs side clears its FIFO halves and its owed-beat count. The
        core side sees a synchronized flag, flushes its FIFO halves,
@@ -305,8 +315,9 @@ transfer while the logic behind it is in reset.
        Queued MACROBLOCK packets of the abandoned picture are dropped.
        The frame store must drop the requests it had accepted.
 
-A transfer in the first cycle after either reset ends is accepted
-normally.
+Each reset must be held for at least 8 cycles of the slower clock, with
+both clocks running, so that both halves of every FIFO clear. A transfer
+in the first cycle after either reset ends is accepted normally.
 
 Where two requests meet
 -----------------------

@@ -1,0 +1,261 @@
+Verification of me_transform
+============================
+
+The top-level testbench (``tb/me_transform_tb.sv``) drives ``me_transform``
+through its ports only and checks every output word and every
+reconstruction beat against vectors from the reference model. It was written
+from the interface document (Interface of me_transform) and the
+specification, not from the RTL.
+
+Reference model and vectors
+---------------------------
+
+``model/me_transform.py`` is the picture-level model. It decimates, runs the
+coarse search and the two refine steps with the validity and tie rules of the
+specification, picks the mode, forms the luma and chroma prediction and the
+residual, and calls ``model/transform.py`` for the DCT, quantizer, inverse
+quantizer, IDCT and reconstruction. It then packs the output words and the
+reconstruction beats as the interface document gives them.
+
+``model/gen_cases.py`` builds the pictures and command streams of each run and
+writes them, with the model's expectations, to ``tests/cases/<run>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``params.hex``
+     - picture size, frame-store latency and stall rates, reset kind, and per
+       picture its type, size, offsets into the expected streams and
+       command index
+   * - ``commands.hex``
+     - the words sent on ``cmd_data``
+   * - ``frames.hex``
+     - the current picture and both reference pictures, Y, Cb and Cr, 8
+       pixels a word
+   * - ``coef.hex``
+     - every expected word on ``coef_data``, with ``coef_last`` in bit 32
+   * - ``recon.hex``
+     - every expected beat on ``recon_data``
+
+The files are generated and are not edited by hand. After a change to the
+model or a case we regenerate all of them from the project root with
+``python3 -m model.gen_cases``.
+
+The pictures are smooth random textures with detail. The current macroblocks
+are cut from one or both references at a chosen half-pel vector, with a
+little noise, so the searches have a clear but not trivial minimum. Every
+run with pictures begins by loading all four matrices, since their contents
+are undefined after power-up. The defaults are the MPEG-2 intra matrix and a
+flat 16.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``me_transform_tb``
+     - clocks, resets, port rules, watchdog, figures, verdict
+   * - ``tb_command_driver``
+     - sends ``commands.hex``, with random gaps where the run asks for them
+   * - ``tb_frame_store``
+     - takes requests, answers them from ``frames.hex``, fill stalls, reset
+       trigger
+   * - ``tb_coef_sink``
+     - VLC model with ``coef_ready`` back-pressure, checks every word
+   * - ``tb_recon_sink``
+     - takes reconstruction beats with ``recon_ready`` stalls, checks every
+       beat
+
+``core_clk`` runs at the period given by ``+period_ns`` (8.474 ns by
+default) and ``fs_clk`` at 9.259 ns, started 3.7 ns late so that the phases
+are unrelated. Both resets are asserted at time zero. ``fs_rst_n`` is
+released after ten ``fs_clk`` cycles, ``core_rst_n`` eight core cycles
+later, both off any clock edge. The first command word is offered from the
+moment ``core_rst_n`` rises, so the block sees it in the first cycle after
+release.
+
+The frame store decodes each request word and answers it from its planes,
+so it never needs the expected request list. It offers the first beat of a
+request a fixed latency after taking it, counted in ``fs_clk`` cycles, then
+one beat a cycle unless the run adds stalls. Requests are answered in
+order. The latency of each run is in the table below. The workload and
+low-delay runs use 200 cycles, the frame-store answer time under which the
+interface document states the throughput.
+
+Checks
+------
+
+- Every word on ``coef_data`` and its ``coef_last`` equals the next expected
+  word. A mismatch is printed with the picture, the macroblock and the word
+  index.
+- Every beat on ``recon_data`` equals the next expected beat.
+- No word or beat arrives after the expected streams end, during a tail of
+  idle cycles at the end of every run.
+- Once ``coef_valid``, ``req_valid`` or ``recon_valid`` is high, it stays
+  high with its data unchanged until the transfer.
+- No transfer on ``cmd`` or ``coef`` while ``core_rst_n`` is low, and none
+  on ``req``, ``fill`` or ``recon`` while ``fs_rst_n`` is low.
+- While ``core_rst_n`` is low, at most one request (the word held in
+  ``req_data``) is sent, and no reconstruction beat after the first three
+  ``fs_clk`` cycles, which the reset may take to cross. Fill beats may be
+  taken, because the fs side drops the owed ones.
+- Every request lies inside the picture, with ``x`` a multiple of 8 and
+  valid picture and plane fields. The larger of the current and the
+  previous picture is allowed, since requests of the previous one may still
+  be in flight when the next PICTURE packet is taken.
+- At the end no fill beat is still owed, so the block took every beat it
+  asked for.
+- A watchdog ends the run with the progress of each stream if it takes
+  longer than about 8,000 ``core_clk`` cycles a macroblock (three times that
+  under back-pressure).
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints
+a line starting with ``BENCH FAIL``, and the run stops after five of them.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pictures (macroblocks)
+     - what it checks
+     - latency, stalls
+     - review
+   * - ``workload``
+     - B 6x2
+     - sustained B-picture traffic with both references and all three
+       modes; prints ``FIGURE mb_cycles``
+     - 200, none
+     - R4, R5, R6
+   * - ``lowdelay``
+     - P 4x2
+     - P-picture traffic; prints ``FIGURE mb_latency``
+     - 200, none
+     - 
+   * - ``intra``
+     - I 3x2
+     - intra coding, ``intra_dc_precision`` 2, quantiser_scale_code 1 to 31
+     - 40, none
+     - 
+   * - ``matrix``
+     - I 2x2, P 2x2
+     - non-default matrices with weights from 1 to 255, reload between
+       pictures while the first is in flight, level saturation, packets with
+       unknown opcodes
+     - 40, none
+     - 
+   * - ``qscale``
+     - P 3x2, I 3x1, B 2x1
+     - a new quantiser_scale_code on every macroblock, both ``q_scale_type``
+       values, ``intra_dc_precision`` 3, pictures of other sizes, command
+       words with random gaps
+     - 40, none
+     - 
+   * - ``edges``
+     - B 4x3
+     - coarse winners on all four corners of the grid in both references,
+       vectors of +60 and -64 half-pels horizontally and +-24 vertically,
+       best matches outside the picture so that the skip rule decides
+     - 40, none
+     - R3, R12
+   * - ``backpressure``
+     - P 3x2, I 2x1
+     - ``coef_ready`` low in random stretches, and for 4,000 cycles from the
+       header of the last macroblock of each picture and again with only its
+       last word left, so the block goes idle with ``coef_valid`` high;
+       every word exactly once
+     - 24, 30% fill and request stalls, 40% recon stalls
+     - R2, R5
+   * - ``core_reset``
+     - P 3x2 abandoned, P 3x2
+     - ``core_rst_n`` for 20 cycles in mid-strip and mid-picture; the owed
+       beats are dropped and the next picture is exact
+     - 24, none
+     - R1
+   * - ``fs_reset``
+     - B 3x2 abandoned, P 3x2
+     - ``fs_rst_n`` for 20 cycles at the same point; the frame store drops
+       its requests and the next picture is exact without a matrix reload
+     - 24, none
+     - R1
+   * - ``idle``
+     - none
+     - no output moves and no valid rises for 3,000 cycles after reset; the
+       activity for idle power
+     - 
+     - R2
+   * - ``stalls``
+     - B 4x2
+     - fill and request ports stalled half the time at a short latency, so
+       fill writes arrive at changing times against the search reads;
+       random ``coef_ready`` and command gaps
+     - 8, 50% fill and request stalls
+     - R5
+   * - ``sizes``
+     - I 1x1, B 1x1, P 1x3, B 5x1
+     - pictures one macroblock wide or high, where the window is clipped on
+       both sides; requests checked against the picture size
+     - 40, none
+     - R3
+
+Resets
+------
+
+In the two reset runs the frame store applies the reset once the first 300
+output words have been checked, after it has sent beat 21 of the next
+reference reply of at least 42 beats. The reset then falls in the middle of
+a strip while coefficient words and reconstruction beats are flowing. It is
+held for 20 cycles of its own clock, over the 8 cycles of the slower clock
+that the interface document asks for. The command driver drops the words of
+the abandoned picture that were not taken, and offers the next packet as
+the pin is released, so a transfer is attempted in the first cycle. After a
+core reset the next packets reload the four matrices and start a new
+picture. An fs reset keeps the matrices, so none are reloaded.
+
+The abandoned picture may give a prefix of its expected words and beats,
+and every one of them must match. No word of it may appear after a core
+reset, and no beat of it after an fs reset or after a core reset has
+crossed. The expected streams switch to the next picture when its PICTURE
+packet is taken, and that picture must then come out whole and exact.
+
+Figures
+-------
+
+``mb_cycles`` is the largest interval, in ``core_clk`` cycles, between the
+header words of two successive macroblocks of the workload picture, taken
+over the pairs in which the later macroblock is in column 1 to
+``width - 3`` of its row. In those slots the fill, coarse, refine and
+transform stages all work in one row, past the pipeline fill and ahead of
+the row change. The mean is printed beside it.
+
+``mb_latency`` is the largest time, in ``core_clk`` cycles, from the last
+fill beat of a macroblock's current-picture data to its word with
+``coef_last``, with ``coef_ready`` held high.
+
+What is not checked
+-------------------
+
+- The order and shape of the fetch requests. The frame store answers any
+  legal request, so a different strip schedule passes if the outputs are
+  right.
+- Internal outcomes, such as the coarse winner or the arbitration of memory
+  ports. They are seen only through the vectors, modes and coefficients.
+- ``PE_COUNT`` other than its default. The bench cannot override
+  parameters, so the runs at other sizes are outside it.
+- Scan, ``test_mode`` and four-state behaviour. Verilator is two-state.
+- Pictures wider than 8 or taller than 4 macroblocks. All pictures of a run
+  share one set of frame-store planes, and a reconstructed picture is not
+  fed back as a reference.
+- Whether P pictures fetch from reference 1.
+- The exact cycle at which a reset takes effect inside the synchronizers.
+  The port rules are checked while the reset pin is low.
+
+A run that fails stays in the list and is entered in ``tb/pending`` with
+its first mismatch until it passes.
