@@ -36,7 +36,7 @@ module fs_interface (
   input  logic [63:0] core_recon_data
 );
 
-  localparam int FILL_DEPTH = 16;
+  localparam int FILL_DEPTH = 8;
 
   logic        fs_reset_n;
   logic        core_active;
@@ -117,7 +117,7 @@ module fs_interface (
   // RECONSTRUCTION FIFO
   async_fifo #(
     .WIDTH      (64),
-    .DEPTH      (16),
+    .DEPTH      (8),
     .CLEAR_HELD (1'b0)
   ) u_recon_fifo (
     .scan_en     (scan_en),

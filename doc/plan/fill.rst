@@ -32,15 +32,20 @@ Every array entry has its own clock gate, enabled by the write to it.
      - ``fs_clk``
      - ``req_valid``, ``req_data`` (port register)
    * - ``u_recon_fifo``
-     - 16 x 64
+     - 8 x 64
      - ``core_clk``
      - ``fs_clk``
      - ``recon_valid``, ``recon_data`` (port register)
    * - ``u_fill_fifo``
-     - 16 x 64
+     - 8 x 64
      - ``fs_clk``
      - ``core_clk``
      - ``core_fill_valid``, ``core_fill_data``
+
+Eight words cover the round trip of a pointer through the synchronizers,
+so a burst streams at full rate. Sixteen-word fill and reconstruction
+FIFOs gave no better workload figure (``bench_mb_cycles`` 1994 against
+1981 with eight) for about 1,000 more flops.
 
 The read pointer crosses into the write domain through ``sync_2ff``. The
 write pointer crosses through ``sync_2ff`` and one more register
