@@ -1,6 +1,6 @@
 // Coarse search over the decimated windows with a systolic row of PE_COUNT processing elements.
 module coarse_array #(
-  parameter int PE_COUNT = 32
+  parameter int PE_COUNT = 24
 ) (
   input  logic            clk,
   input  logic            rst_n,

@@ -54,7 +54,7 @@ Ports
    * - ``dec_a_enable``, ``dec_a_address``
      - out
      - 1, 9
-     - read request on DEC port A, registered, held while refused
+     - read request on DEC port A, registered
    * - ``dec_a_grant``
      - in
      - 1
