@@ -214,11 +214,17 @@ module dct (
     cur_word_captured <= cur_word_delayed;
     pred_word_delayed <= pred_issued[0];
     pred_word_captured <= pred_word_delayed;
-    if (cur_read_captured) begin
-      cur_row[cur_word_captured*32 +: 32] <= cur_capture;
+    if (cur_read_captured && cur_word_captured) begin
+      cur_row[63:32] <= cur_capture;
     end
-    if (pred_read_captured) begin
-      pred_row[pred_word_captured*32 +: 32] <= pred_capture;
+    if (cur_read_captured && !cur_word_captured) begin
+      cur_row[31:0] <= cur_capture;
+    end
+    if (pred_read_captured && pred_word_captured) begin
+      pred_row[63:32] <= pred_capture;
+    end
+    if (pred_read_captured && !pred_word_captured) begin
+      pred_row[31:0] <= pred_capture;
     end
   end
 
@@ -395,8 +401,12 @@ module dct (
       if (!collect_index[2]) begin
         first_half[collect_index[1:0]] <= sample;
       end else begin
-        next_sums[partner*15 +: 15] <= {first_half[partner][13], first_half[partner]} + {sample[13], sample};
-        next_differences[partner*15 +: 15] <= {first_half[partner][13], first_half[partner]} - {sample[13], sample};
+        for (int pair = 0; pair < 4; pair++) begin
+          if (partner == 2'(pair)) begin
+            next_sums[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} + {sample[13], sample};
+            next_differences[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} - {sample[13], sample};
+          end
+        end
       end
     end
   end

@@ -32,15 +32,16 @@ module dct_engine #(
   localparam logic signed [SUM_WIDTH-1:0] HIGHEST = SUM_WIDTH'((1 << (OUTPUT_WIDTH - 1)) - 1);
   localparam logic signed [SUM_WIDTH-1:0] LOWEST = -(SUM_WIDTH'(1) <<< (OUTPUT_WIDTH - 1));
 
+  localparam int WIDTH = INPUT_WIDTH + 1;
+
   logic                     hold_valid;
   logic [2:0]               step;
-  logic [4*INPUT_WIDTH-1:0] hold_sums;
-  logic [4*INPUT_WIDTH-1:0] hold_differences;
+  logic [WIDTH-1:0]         hold_values [8];
   logic [TAG_WIDTH-1:0]     hold_tag;
   logic                     issue;
 
-  logic [4*INPUT_WIDTH-1:0] operands;
-  logic [4*12-1:0]          step_constants;
+  logic [WIDTH-1:0]         lane_operands [4];
+  logic [3:0]               negate;
   logic                     product_valid;
   logic                     sum_valid;
   logic [2:0]               product_index;
@@ -70,32 +71,77 @@ module dct_engine #(
     end
   end
 
+  // Held as e0, e1, f0, f1 from a second butterfly, then d0 to d3
   always_ff @(posedge clk) begin
     if (load) begin
-      hold_sums <= load_sums;
-      hold_differences <= load_differences;
+      hold_values[0] <= WIDTH'(signed'(load_sums[0 +: INPUT_WIDTH])) + WIDTH'(signed'(load_sums[3*INPUT_WIDTH +: INPUT_WIDTH]));
+      hold_values[1] <= WIDTH'(signed'(load_sums[INPUT_WIDTH +: INPUT_WIDTH])) + WIDTH'(signed'(load_sums[2*INPUT_WIDTH +: INPUT_WIDTH]));
+      hold_values[2] <= WIDTH'(signed'(load_sums[0 +: INPUT_WIDTH])) - WIDTH'(signed'(load_sums[3*INPUT_WIDTH +: INPUT_WIDTH]));
+      hold_values[3] <= WIDTH'(signed'(load_sums[INPUT_WIDTH +: INPUT_WIDTH])) - WIDTH'(signed'(load_sums[2*INPUT_WIDTH +: INPUT_WIDTH]));
+      for (int k = 0; k < 4; k++) begin
+        hold_values[4+k] <= WIDTH'(signed'(load_differences[k*INPUT_WIDTH +: INPUT_WIDTH]));
+      end
       hold_tag <= load_tag;
     end
   end
 
-  // BASIS ROWS
-  always_comb begin
-    case (step)
-      3'd0: step_constants = {12'sd1448, 12'sd1448, 12'sd1448, 12'sd1448};
-      3'd1: step_constants = {12'sd400, 12'sd1138, 12'sd1703, 12'sd2009};
-      3'd2: step_constants = {-12'sd1892, -12'sd784, 12'sd784, 12'sd1892};
-      3'd3: step_constants = {-12'sd1138, -12'sd2009, -12'sd400, 12'sd1703};
-      3'd4: step_constants = {12'sd1448, -12'sd1448, -12'sd1448, 12'sd1448};
-      3'd5: step_constants = {12'sd1703, 12'sd400, -12'sd2009, 12'sd1138};
-      3'd6: step_constants = {-12'sd784, 12'sd1892, -12'sd1892, 12'sd784};
-      default: step_constants = {-12'sd2009, 12'sd1703, -12'sd1138, 12'sd400};
-    endcase
-  end
-
-  // OPERAND SELECT
+  // LANE OPERANDS
+  // Lanes multiply by (K4, K1), (K4, K3), (K2, K5) and (K6, K7) on even and odd steps.
   // The products of a step are formed straight from the hold register in the cycle
   // the step issues, so a new row or column may load in the cycle of the last step.
-  assign operands = step[0] ? hold_differences : hold_sums;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_operands[lane] = '0;
+    end
+    negate = 4'b0000;
+    case (step)
+      3'd0: begin
+        lane_operands[0] = hold_values[0];
+        lane_operands[1] = hold_values[1];
+      end
+      3'd1: begin
+        lane_operands[0] = hold_values[4];
+        lane_operands[1] = hold_values[5];
+        lane_operands[2] = hold_values[6];
+        lane_operands[3] = hold_values[7];
+      end
+      3'd2: begin
+        lane_operands[2] = hold_values[2];
+        lane_operands[3] = hold_values[3];
+      end
+      3'd3: begin
+        lane_operands[0] = hold_values[6];
+        lane_operands[1] = hold_values[4];
+        lane_operands[2] = hold_values[7];
+        lane_operands[3] = hold_values[5];
+        negate = 4'b1101;
+      end
+      3'd4: begin
+        lane_operands[0] = hold_values[0];
+        lane_operands[1] = hold_values[1];
+        negate = 4'b0010;
+      end
+      3'd5: begin
+        lane_operands[0] = hold_values[5];
+        lane_operands[1] = hold_values[7];
+        lane_operands[2] = hold_values[4];
+        lane_operands[3] = hold_values[6];
+        negate = 4'b0001;
+      end
+      3'd6: begin
+        lane_operands[2] = hold_values[3];
+        lane_operands[3] = hold_values[2];
+        negate = 4'b0100;
+      end
+      default: begin
+        lane_operands[0] = hold_values[7];
+        lane_operands[1] = hold_values[6];
+        lane_operands[2] = hold_values[5];
+        lane_operands[3] = hold_values[4];
+        negate = 4'b0101;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     product_index <= step;
@@ -116,15 +162,17 @@ module dct_engine #(
 
   // PRODUCTS AND SUM
   transform_dot #(
-    .DATA_WIDTH     (INPUT_WIDTH),
-    .CONSTANT_WIDTH (12),
-    .SUM_WIDTH      (SUM_WIDTH)
+    .DATA_WIDTH     (WIDTH),
+    .SUM_WIDTH      (SUM_WIDTH),
+    .EVEN_CONSTANTS ({16'd784, 16'd1892, 16'd1448, 16'd1448}),
+    .ODD_CONSTANTS  ({16'd400, 16'd1138, 16'd1703, 16'd2009})
   ) u_dot (
-    .clk       (clk),
-    .operands  (operands),
-    .constants (step_constants),
-    .bias      (ROUNDING),
-    .sum       (sum)
+    .clk      (clk),
+    .odd      (step[0]),
+    .operands ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
+    .negate   (negate),
+    .rounding (ROUNDING),
+    .sum      (sum)
   );
 
   // ROUND AND CLIP

@@ -75,12 +75,10 @@ module idct (
   logic [95:0] column_coefficients;
   logic        column_complete;
   logic        column_load;
-  logic        column_hold_free;
   logic [1:0]  column_slot;
   logic [2:0]  column_index;
 
-  assign coefficient_ready = active && !accepted_count[9] && !column_complete && !trb_full[accepted_count[7:6]];
-  assign column_load = column_complete && column_hold_free;
+  assign coefficient_ready = active && !accepted_count[9] && (!column_complete || column_load) && !trb_full[accepted_count[7:6]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,80 +100,15 @@ module idct (
 
   always_ff @(posedge clk) begin
     if (coefficient_valid && coefficient_ready) begin
-      column_coefficients[accepted_count[2:0]*12 +: 12] <= coefficient;
+      for (int k = 0; k < 8; k++) begin
+        if (accepted_count[2:0] == 3'(k)) begin
+          column_coefficients[k*12 +: 12] <= coefficient;
+        end
+      end
       column_slot <= accepted_count[7:6];
       column_index <= accepted_count[5:3];
     end
   end
-
-  // COLUMN PASS
-  logic        column_result_valid;
-  logic [15:0] column_low;
-  logic [15:0] column_high;
-  logic [1:0]  column_result_index;
-  logic [4:0]  column_result_tag;
-
-  idct_engine #(
-    .INPUT_WIDTH  (12),
-    .SUM_WIDTH    (30),
-    .SHIFT        (10),
-    .OUTPUT_WIDTH (16),
-    .TAG_WIDTH    (5)
-  ) u_column_engine (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .load              (column_load),
-    .load_coefficients (column_coefficients),
-    .load_tag          ({column_slot, column_index}),
-    .hold_free         (column_hold_free),
-    .issue_enable      (1'b1),
-    .pairs_in_flight   (),
-    .idle              (),
-    .result_valid      (column_result_valid),
-    .result_low        (column_low),
-    .result_high       (column_high),
-    .result_index      (column_result_index),
-    .result_tag        (column_result_tag)
-  );
-
-  // TRB WRITES
-  // Sample x of column v in slot s is kept at 64s + 8x + v, so a row reads in address order.
-  // The second sample of a pair is written in the following cycle; pairs come at most every other cycle.
-  logic        second_pending;
-  logic [7:0]  second_address;
-  logic [15:0] second_data;
-  logic        second_last;
-  logic        write_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trb_a_enable <= 1'b0;
-      second_pending <= 1'b0;
-      write_last <= 1'b0;
-      block_written <= 1'b0;
-    end else begin
-      trb_a_enable <= column_result_valid || second_pending;
-      second_pending <= column_result_valid;
-      write_last <= second_pending && second_last;
-      block_written <= write_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (column_result_valid) begin
-      trb_a_address <= {column_result_tag[4:3], 1'b0, column_result_index, column_result_tag[2:0]};
-      trb_a_write_data <= column_low;
-      second_address <= {column_result_tag[4:3], 1'b1, ~column_result_index, column_result_tag[2:0]};
-      second_data <= column_high;
-      second_last <= column_result_index == 2'd3 && column_result_tag[2:0] == 3'd7;
-    end else begin
-      trb_a_address <= second_address;
-      trb_a_write_data <= second_data;
-    end
-    written_slot <= trb_a_address[7:6];
-  end
-
-  assign trb_a_write = 1'b1;
 
   // ROW SCHEDULE
   // Rows leave in the order of the reconstruction beats: luma rows alternate
@@ -261,10 +194,8 @@ module idct (
   logic [127:0] row_samples;
   logic         row_complete;
   logic         row_load;
-  logic         row_hold_free;
 
-  assign sample_pull = read_fifo_count != 3'd0 && !row_complete;
-  assign row_load = row_complete && row_hold_free;
+  assign sample_pull = read_fifo_count != 3'd0 && (!row_complete || row_load);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,41 +215,116 @@ module idct (
 
   always_ff @(posedge clk) begin
     if (sample_pull) begin
-      row_samples[collect_index*16 +: 16] <= sample;
+      for (int k = 0; k < 8; k++) begin
+        if (collect_index == 3'(k)) begin
+          row_samples[k*16 +: 16] <= sample;
+        end
+      end
     end
   end
 
-  // ROW PASS
-  logic        row_result_valid;
-  logic [8:0]  row_low;
-  logic [8:0]  row_high;
+  // ENGINE
+  // One engine serves both passes. A complete row goes in ahead of a complete
+  // column, because rows free the TRB slots that later columns wait for.
+  logic        engine_free;
+  logic        hold_row;
+  logic        load_row;
+  logic        load_column;
+  logic        result_valid;
+  logic        result_row;
+  logic [15:0] result_low;
+  logic [15:0] result_high;
+  logic [1:0]  result_index;
+  logic [4:0]  result_tag;
   logic [1:0]  pairs_in_flight;
   logic [2:0]  pair_count;
-  logic        pair_pull;
-  logic [17:0] pair;
+  logic        column_result_valid;
+  logic        row_result_valid;
+  logic [127:0] column_samples;
+
+  assign load_row = row_complete && engine_free;
+  assign load_column = column_complete && engine_free && !row_complete;
+  assign row_load = load_row;
+  assign column_load = load_column;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      column_samples[k*16 +: 16] = 16'(signed'(column_coefficients[k*12 +: 12]));
+    end
+  end
 
   idct_engine #(
     .INPUT_WIDTH  (16),
     .SUM_WIDTH    (34),
-    .SHIFT        (18),
-    .OUTPUT_WIDTH (9),
-    .TAG_WIDTH    (1)
-  ) u_row_engine (
+    .COLUMN_SHIFT (10),
+    .ROW_SHIFT    (18),
+    .COLUMN_WIDTH (16),
+    .ROW_WIDTH    (9),
+    .TAG_WIDTH    (5)
+  ) u_engine (
     .clk               (clk),
     .rst_n             (rst_n),
-    .load              (row_load),
-    .load_coefficients (row_samples),
-    .load_tag          (1'b0),
-    .hold_free         (row_hold_free),
-    .issue_enable      ((3'(pairs_in_flight) + pair_count) < 3'(PAIR_DEPTH)),
+    .load              (load_row || load_column),
+    .load_row          (load_row),
+    .load_coefficients (load_row ? row_samples : column_samples),
+    .load_tag          ({column_slot, column_index}),
+    .hold_free         (engine_free),
+    .hold_row          (hold_row),
+    .issue_enable      (!hold_row || (3'(pairs_in_flight) + pair_count) < 3'(PAIR_DEPTH)),
     .pairs_in_flight   (pairs_in_flight),
-    .idle              (),
-    .result_valid      (row_result_valid),
-    .result_low        (row_low),
-    .result_high       (row_high),
-    .result_index      (),
-    .result_tag        ()
+    .result_valid      (result_valid),
+    .result_row        (result_row),
+    .result_low        (result_low),
+    .result_high       (result_high),
+    .result_index      (result_index),
+    .result_tag        (result_tag)
   );
+
+  assign column_result_valid = result_valid && !result_row;
+  assign row_result_valid = result_valid && result_row;
+
+  // TRB WRITES
+  // Sample x of column v in slot s is kept at 64s + 8x + v, so a row reads in address order.
+  // The second sample of a pair is written in the following cycle; pairs come at most every other cycle.
+  logic        second_pending;
+  logic [7:0]  second_address;
+  logic [15:0] second_data;
+  logic        second_last;
+  logic        write_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trb_a_enable <= 1'b0;
+      second_pending <= 1'b0;
+      write_last <= 1'b0;
+      block_written <= 1'b0;
+    end else begin
+      trb_a_enable <= column_result_valid || second_pending;
+      second_pending <= column_result_valid;
+      write_last <= second_pending && second_last;
+      block_written <= write_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_result_valid) begin
+      trb_a_address <= {result_tag[4:3], 1'b0, result_index, result_tag[2:0]};
+      trb_a_write_data <= result_low;
+      second_address <= {result_tag[4:3], 1'b1, ~result_index, result_tag[2:0]};
+      second_data <= result_high;
+      second_last <= result_index == 2'd3 && result_tag[2:0] == 3'd7;
+    end else begin
+      trb_a_address <= second_address;
+      trb_a_write_data <= second_data;
+    end
+    written_slot <= trb_a_address[7:6];
+  end
+
+  assign trb_a_write = 1'b1;
+
+  // ROW RESULTS
+  logic        pair_pull;
+  logic [17:0] pair;
 
   transform_fifo #(
     .WIDTH (18),
@@ -327,7 +333,7 @@ module idct (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (row_result_valid),
-    .push_data ({row_high, row_low}),
+    .push_data ({result_high[8:0], result_low[8:0]}),
     .pop       (pair_pull),
     .head      (pair),
     .count     (pair_count)
@@ -360,8 +366,12 @@ module idct (
 
   always_ff @(posedge clk) begin
     if (pair_pull) begin
-      row_data[assembled[1:0]*9 +: 9] <= pair[8:0];
-      row_data[{1'b1, ~assembled[1:0]}*9 +: 9] <= pair[17:9];
+      for (int k = 0; k < 4; k++) begin
+        if (assembled[1:0] == 2'(k)) begin
+          row_data[k*9 +: 9] <= pair[8:0];
+          row_data[(7-k)*9 +: 9] <= pair[17:9];
+        end
+      end
     end
   end
 

@@ -1,57 +1,61 @@
-// One-dimensional inverse DCT of a held row or column, two samples every two cycles.
+// One-dimensional inverse DCT of a held column or row, two samples every two cycles.
 module idct_engine #(
-  parameter int INPUT_WIDTH = 12,
-  parameter int SUM_WIDTH = 30,
-  parameter int SHIFT = 10,
-  parameter int OUTPUT_WIDTH = 16,
-  parameter int TAG_WIDTH = 6
+  parameter int INPUT_WIDTH = 16,
+  parameter int SUM_WIDTH = 34,
+  parameter int COLUMN_SHIFT = 10,
+  parameter int ROW_SHIFT = 18,
+  parameter int COLUMN_WIDTH = 16,
+  parameter int ROW_WIDTH = 9,
+  parameter int TAG_WIDTH = 5
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
 
   // LOAD
   input  logic                     load,
+  input  logic                     load_row,
   input  logic [8*INPUT_WIDTH-1:0] load_coefficients,
   input  logic [TAG_WIDTH-1:0]     load_tag,
   output logic                     hold_free,
+  output logic                     hold_row,
 
   // STEPS
   input  logic                     issue_enable,
   output logic [1:0]               pairs_in_flight,
-  output logic                     idle,
 
   // RESULT PAIR
   output logic                     result_valid,
-  output logic [OUTPUT_WIDTH-1:0]  result_low,
-  output logic [OUTPUT_WIDTH-1:0]  result_high,
+  output logic                     result_row,
+  output logic [COLUMN_WIDTH-1:0]  result_low,
+  output logic [COLUMN_WIDTH-1:0]  result_high,
   output logic [1:0]               result_index,
   output logic [TAG_WIDTH-1:0]     result_tag
 );
 
-  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (SHIFT - 1);
-  localparam logic signed [SUM_WIDTH-1:0] HIGHEST = SUM_WIDTH'((1 << (OUTPUT_WIDTH - 1)) - 1);
-  localparam logic signed [SUM_WIDTH-1:0] LOWEST = -(SUM_WIDTH'(1) <<< (OUTPUT_WIDTH - 1));
+  localparam logic [SUM_WIDTH-1:0] COLUMN_ROUNDING = SUM_WIDTH'(1) << (COLUMN_SHIFT - 1);
+  localparam logic [SUM_WIDTH-1:0] ROW_ROUNDING = SUM_WIDTH'(1) << (ROW_SHIFT - 1);
 
   logic                     hold_valid;
   logic [2:0]               step;
-  logic [4*INPUT_WIDTH-1:0] hold_even;
-  logic [4*INPUT_WIDTH-1:0] hold_odd;
+  logic [INPUT_WIDTH-1:0]   hold_values [8];
   logic [TAG_WIDTH-1:0]     hold_tag;
   logic                     issue;
 
-  logic [4*INPUT_WIDTH-1:0] operands;
-  logic [4*14-1:0]          step_constants;
-  logic [SUM_WIDTH-1:0]     bias;
+  logic [INPUT_WIDTH-1:0]   lane_operands [4];
+  logic [3:0]               negate;
+  logic [SUM_WIDTH-1:0]     rounding;
   logic                     product_valid;
   logic                     sum_valid;
   logic [2:0]               product_step;
   logic [2:0]               sum_step;
+  logic                     product_row;
+  logic                     sum_row;
   logic [TAG_WIDTH-1:0]     product_tag;
   logic [TAG_WIDTH-1:0]     sum_tag;
   logic signed [SUM_WIDTH-1:0] sum;
   logic signed [SUM_WIDTH-1:0] even_sum;
-  logic signed [SUM_WIDTH-1:0] shifted_low;
-  logic signed [SUM_WIDTH-1:0] shifted_high;
+  logic signed [SUM_WIDTH-1:0] total_low;
+  logic signed [SUM_WIDTH-1:0] total_high;
   logic                     pair_done;
 
   // HOLD AND STEP COUNTER
@@ -62,6 +66,7 @@ module idct_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
+      hold_row <= 1'b0;
       step <= 3'd0;
     end else begin
       if (issue) begin
@@ -69,6 +74,7 @@ module idct_engine #(
       end
       if (load) begin
         hold_valid <= 1'b1;
+        hold_row <= load_row;
       end else if (issue && step == 3'd7) begin
         hold_valid <= 1'b0;
       end
@@ -77,39 +83,66 @@ module idct_engine #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int k = 0; k < 4; k++) begin
-        hold_even[k*INPUT_WIDTH +: INPUT_WIDTH] <= load_coefficients[2*k*INPUT_WIDTH +: INPUT_WIDTH];
-        hold_odd[k*INPUT_WIDTH +: INPUT_WIDTH] <= load_coefficients[(2*k+1)*INPUT_WIDTH +: INPUT_WIDTH];
+      for (int k = 0; k < 8; k++) begin
+        hold_values[k] <= load_coefficients[k*INPUT_WIDTH +: INPUT_WIDTH];
       end
       hold_tag <= load_tag;
     end
   end
 
-  // BASIS COLUMNS
+  // LANE OPERANDS
+  // Lanes multiply by (K4, K1), (K4, K3), (K2, K5) and (K6, K7) on even and odd steps.
+  // The rounding constant rides on the even sum, so both outputs of the pair get it.
   always_comb begin
     case (step)
-      3'd0: step_constants = {14'sd3135, 14'sd5793, 14'sd7568, 14'sd5793};
-      3'd1: step_constants = {14'sd1598, 14'sd4551, 14'sd6811, 14'sd8035};
-      3'd2: step_constants = {-14'sd7568, -14'sd5793, 14'sd3135, 14'sd5793};
-      3'd3: step_constants = {-14'sd4551, -14'sd8035, -14'sd1598, 14'sd6811};
-      3'd4: step_constants = {14'sd7568, -14'sd5793, -14'sd3135, 14'sd5793};
-      3'd5: step_constants = {14'sd6811, 14'sd1598, -14'sd8035, 14'sd4551};
-      3'd6: step_constants = {-14'sd3135, 14'sd5793, -14'sd7568, 14'sd5793};
-      default: step_constants = {-14'sd8035, 14'sd6811, -14'sd4551, 14'sd1598};
+      3'd0: begin
+        lane_operands = '{hold_values[0], hold_values[4], hold_values[2], hold_values[6]};
+        negate = 4'b0000;
+      end
+      3'd1: begin
+        lane_operands = '{hold_values[1], hold_values[3], hold_values[5], hold_values[7]};
+        negate = 4'b0000;
+      end
+      3'd2: begin
+        lane_operands = '{hold_values[0], hold_values[4], hold_values[6], hold_values[2]};
+        negate = 4'b0110;
+      end
+      3'd3: begin
+        lane_operands = '{hold_values[5], hold_values[1], hold_values[7], hold_values[3]};
+        negate = 4'b1101;
+      end
+      3'd4: begin
+        lane_operands = '{hold_values[0], hold_values[4], hold_values[6], hold_values[2]};
+        negate = 4'b1010;
+      end
+      3'd5: begin
+        lane_operands = '{hold_values[3], hold_values[7], hold_values[1], hold_values[5]};
+        negate = 4'b0001;
+      end
+      3'd6: begin
+        lane_operands = '{hold_values[0], hold_values[4], hold_values[2], hold_values[6]};
+        negate = 4'b1100;
+      end
+      default: begin
+        lane_operands = '{hold_values[7], hold_values[5], hold_values[3], hold_values[1]};
+        negate = 4'b0101;
+      end
     endcase
+    if (step[0]) begin
+      rounding = '0;
+    end else if (hold_row) begin
+      rounding = ROW_ROUNDING;
+    end else begin
+      rounding = COLUMN_ROUNDING;
+    end
   end
-
-  // OPERAND SELECT
-  // The products of a step are formed straight from the hold register in the cycle
-  // the step issues. The rounding constant rides on the even sum, so both outputs
-  // of the pair get it.
-  assign operands = step[0] ? hold_odd : hold_even;
-  assign bias = step[0] ? '0 : ROUNDING;
 
   always_ff @(posedge clk) begin
     product_step <= step;
+    product_row <= hold_row;
     product_tag <= hold_tag;
     sum_step <= product_step;
+    sum_row <= product_row;
     sum_tag <= product_tag;
   end
 
@@ -126,14 +159,16 @@ module idct_engine #(
   // PRODUCTS AND SUM
   transform_dot #(
     .DATA_WIDTH     (INPUT_WIDTH),
-    .CONSTANT_WIDTH (14),
-    .SUM_WIDTH      (SUM_WIDTH)
+    .SUM_WIDTH      (SUM_WIDTH),
+    .EVEN_CONSTANTS ({16'd3135, 16'd7568, 16'd5793, 16'd5793}),
+    .ODD_CONSTANTS  ({16'd1598, 16'd4551, 16'd6811, 16'd8035})
   ) u_dot (
-    .clk       (clk),
-    .operands  (operands),
-    .constants (step_constants),
-    .bias      (bias),
-    .sum       (sum)
+    .clk      (clk),
+    .odd      (step[0]),
+    .operands ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
+    .negate   (negate),
+    .rounding (rounding),
+    .sum      (sum)
   );
 
   always_ff @(posedge clk) begin
@@ -143,28 +178,34 @@ module idct_engine #(
   end
 
   // BUTTERFLY, ROUND AND CLIP
-  assign shifted_low = (even_sum + sum) >>> SHIFT;
-  assign shifted_high = (even_sum - sum) >>> SHIFT;
+  assign total_low = even_sum + sum;
+  assign total_high = even_sum - sum;
 
-  always_comb begin
-    if (shifted_low > HIGHEST) begin
-      result_low = HIGHEST[OUTPUT_WIDTH-1:0];
-    end else if (shifted_low < LOWEST) begin
-      result_low = LOWEST[OUTPUT_WIDTH-1:0];
+  function automatic logic [COLUMN_WIDTH-1:0] scale(input logic signed [SUM_WIDTH-1:0] total, input logic row);
+    logic signed [SUM_WIDTH-1:0] shifted;
+    logic signed [SUM_WIDTH-1:0] highest;
+    if (row) begin
+      shifted = total >>> ROW_SHIFT;
+      highest = SUM_WIDTH'((1 << (ROW_WIDTH - 1)) - 1);
     end else begin
-      result_low = shifted_low[OUTPUT_WIDTH-1:0];
+      shifted = total >>> COLUMN_SHIFT;
+      highest = SUM_WIDTH'((1 << (COLUMN_WIDTH - 1)) - 1);
     end
-    if (shifted_high > HIGHEST) begin
-      result_high = HIGHEST[OUTPUT_WIDTH-1:0];
-    end else if (shifted_high < LOWEST) begin
-      result_high = LOWEST[OUTPUT_WIDTH-1:0];
-    end else begin
-      result_high = shifted_high[OUTPUT_WIDTH-1:0];
+    if (shifted > highest) begin
+      return highest[COLUMN_WIDTH-1:0];
     end
-  end
+    if (shifted < -highest - 1) begin
+      return COLUMN_WIDTH'(-highest - 1);
+    end
+    return shifted[COLUMN_WIDTH-1:0];
+  endfunction
+
+  assign result_low = scale(total_low, sum_row);
+  assign result_high = scale(total_high, sum_row);
 
   assign pair_done = sum_valid && sum_step[0];
   assign result_valid = pair_done;
+  assign result_row = sum_row;
   assign result_index = sum_step[2:1];
   assign result_tag = sum_tag;
 
@@ -178,7 +219,5 @@ module idct_engine #(
       pairs_in_flight <= pairs_in_flight - 2'd1;
     end
   end
-
-  assign idle = !hold_valid && !product_valid && !sum_valid;
 
 endmodule

@@ -36,7 +36,7 @@ module quantizer (
   output logic [7:0]  inverse_weight
 );
 
-  localparam int LEVEL_DEPTH = 4;
+  localparam int LEVEL_DEPTH = 5;
   localparam int INVERSE_DEPTH = 8;
 
   // MACROBLOCK PARAMETERS

@@ -82,8 +82,11 @@ module reconstruct (
     pred_capture <= pred_b_read_data;
     pred_word_delayed <= pred_issued[0];
     pred_word_captured <= pred_word_delayed;
-    if (pred_read_captured) begin
-      pred_row[pred_word_captured*32 +: 32] <= pred_capture;
+    if (pred_read_captured && pred_word_captured) begin
+      pred_row[63:32] <= pred_capture;
+    end
+    if (pred_read_captured && !pred_word_captured) begin
+      pred_row[31:0] <= pred_capture;
     end
   end
 

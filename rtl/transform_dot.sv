@@ -1,23 +1,127 @@
-// Four products against signed constants and their sum, over two pipeline stages.
+// Four lanes of fixed-constant products and their sum, over two pipeline stages.
 module transform_dot #(
-  parameter int DATA_WIDTH = 16,
-  parameter int CONSTANT_WIDTH = 14,
-  parameter int SUM_WIDTH = 34
+  parameter int              DATA_WIDTH = 16,
+  parameter int              SUM_WIDTH = 34,
+  parameter logic [63:0]     EVEN_CONSTANTS = '0,
+  parameter logic [63:0]     ODD_CONSTANTS = '0
 ) (
   input  logic                        clk,
+  input  logic                        odd,
   input  logic [4*DATA_WIDTH-1:0]     operands,
-  input  logic [4*CONSTANT_WIDTH-1:0] constants,
-  input  logic [SUM_WIDTH-1:0]        bias,
+  input  logic [3:0]                  negate,
+  input  logic [SUM_WIDTH-1:0]        rounding,
   output logic signed [SUM_WIDTH-1:0] sum
 );
 
-  // Radix-4 Booth rows of the four products, one correction row per lane for the
-  // negated rows, the bias and a sign constant are reduced to carry-save form in the
-  // first stage. The second stage holds the only carry-propagate adder.
-  localparam int DIGITS = CONSTANT_WIDTH / 2;
-  localparam int ROWS = 4 * DIGITS + 6;
+  // Row r of a lane adds the r-th non-adjacent-form term of the even or odd constant,
+  // and a negative term enters inverted with a one in the correction row of its lane.
+  // Rows keep their sign bit inverted and no extension, and the offset row takes
+  // back 2^(DATA_WIDTH - 1 + shift) for each of them.
+
+  // NON-ADJACENT FORM
+  function automatic int term_count(input longint value);
+    int count;
+    longint rest;
+    count = 0;
+    rest = value;
+    while (rest != 0) begin
+      if (rest[0]) begin
+        count++;
+        rest = rest - (2 - (rest & 3));
+      end
+      rest = rest >>> 1;
+    end
+    return count;
+  endfunction
+
+  // Terms are numbered from the most significant one down.
+  function automatic int term_shift(input longint value, input int index);
+    int seen;
+    int position;
+    int result;
+    longint rest;
+    seen = 0;
+    position = 0;
+    result = 0;
+    rest = value;
+    while (rest != 0) begin
+      if (rest[0]) begin
+        if (term_count(value) - 1 - seen == index) begin
+          result = position;
+        end
+        seen++;
+        rest = rest - (2 - (rest & 3));
+      end
+      rest = rest >>> 1;
+      position++;
+    end
+    return result;
+  endfunction
+
+  function automatic bit term_negative(input longint value, input int index);
+    int seen;
+    bit result;
+    longint rest;
+    seen = 0;
+    result = 1'b0;
+    rest = value;
+    while (rest != 0) begin
+      if (rest[0]) begin
+        if (term_count(value) - 1 - seen == index) begin
+          result = (rest & 3) == 3;
+        end
+        seen++;
+        rest = rest - (2 - (rest & 3));
+      end
+      rest = rest >>> 1;
+    end
+    return result;
+  endfunction
+
+  function automatic longint lane_constant(input logic [63:0] constants, input int lane);
+    return longint'(constants[lane*16 +: 16]);
+  endfunction
+
+  function automatic int lane_rows(input int lane);
+    int even_terms;
+    int odd_terms;
+    even_terms = term_count(lane_constant(EVEN_CONSTANTS, lane));
+    odd_terms = term_count(lane_constant(ODD_CONSTANTS, lane));
+    return (even_terms > odd_terms) ? even_terms : odd_terms;
+  endfunction
+
+  function automatic int lane_base(input int lane);
+    int base;
+    base = 0;
+    for (int previous = 0; previous < lane; previous++) begin
+      base += lane_rows(previous);
+    end
+    return base;
+  endfunction
+
+  // A missing term keeps the shift of its partner, so the offset of its row is fixed.
+  function automatic int row_shift(input logic [63:0] constants, input logic [63:0] partners, input int lane, input int row);
+    if (row < term_count(lane_constant(constants, lane))) begin
+      return term_shift(lane_constant(constants, lane), row);
+    end
+    return term_shift(lane_constant(partners, lane), row);
+  endfunction
+
+  function automatic logic [SUM_WIDTH-1:0] offset(input logic [63:0] constants, input logic [63:0] partners);
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int row = 0; row < lane_rows(lane); row++) begin
+        total = total - (SUM_WIDTH'(1) << (DATA_WIDTH - 1 + row_shift(constants, partners, lane, row)));
+      end
+    end
+    return total;
+  endfunction
+
+  localparam int ROWS = lane_base(4) + 6;
   localparam int LEVELS = levels_for(ROWS);
-  localparam logic [SUM_WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+  localparam logic [SUM_WIDTH-1:0] EVEN_OFFSET = offset(EVEN_CONSTANTS, ODD_CONSTANTS);
+  localparam logic [SUM_WIDTH-1:0] ODD_OFFSET = offset(ODD_CONSTANTS, EVEN_CONSTANTS);
 
   function automatic int rows_after(input int level);
     int rows;
@@ -26,17 +130,6 @@ module transform_dot #(
       rows = 2 * (rows / 3) + rows % 3;
     end
     return rows;
-  endfunction
-
-  // Each row keeps its sign bit inverted and no extension; the constant takes back
-  // 2^(DATA_WIDTH + 2 digit) for every row.
-  function automatic logic [SUM_WIDTH-1:0] sign_constant();
-    logic [SUM_WIDTH-1:0] total;
-    total = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      total = total - (SUM_WIDTH'(4) << (DATA_WIDTH + 2 * digit));
-    end
-    return total;
   endfunction
 
   function automatic int levels_for(input int rows);
@@ -49,45 +142,64 @@ module transform_dot #(
     return level;
   endfunction
 
-  logic [SUM_WIDTH-1:0] booth_rows [ROWS];
+  logic [SUM_WIDTH-1:0] term_rows [ROWS];
   logic [SUM_WIDTH-1:0] saved_sum;
   logic [SUM_WIDTH-1:0] saved_carry;
 
-  // BOOTH ROWS
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [DATA_WIDTH:0]  operand;
-      logic [SUM_WIDTH-1:0] correction;
-      logic [2:0]           window;
-      logic [DATA_WIDTH:0]  magnitude;
-      logic [DATA_WIDTH:0]  selected;
-
-      operand = (DATA_WIDTH+1)'($signed(operands[lane*DATA_WIDTH +: DATA_WIDTH]));
-      correction = '0;
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        if (digit == 0) begin
-          window = {constants[lane*CONSTANT_WIDTH +: 2], 1'b0};
-        end else begin
-          window = constants[lane*CONSTANT_WIDTH + 2*digit - 1 +: 3];
-        end
-        case (window)
-          3'b001, 3'b010, 3'b101, 3'b110: magnitude = operand;
-          3'b011, 3'b100: magnitude = operand << 1;
-          default: magnitude = '0;
-        endcase
-        if (window[2] && window != 3'b111) begin
-          selected = ~magnitude;
-          correction[2*digit] = 1'b1;
-        end else begin
-          selected = magnitude;
-        end
-        booth_rows[lane*DIGITS + digit] = SUM_WIDTH'({!selected[DATA_WIDTH], selected[DATA_WIDTH-1:0]}) << (2 * digit);
-      end
-      booth_rows[4*DIGITS + lane] = correction;
+  // TERM ROWS
+  function automatic logic [SUM_WIDTH-1:0] term_row(input logic [DATA_WIDTH-1:0] operand, input logic present,
+                                                    input logic inverted, input int shift);
+    logic [DATA_WIDTH-1:0] selected;
+    if (!present) begin
+      selected = '0;
+    end else if (inverted) begin
+      selected = ~operand;
+    end else begin
+      selected = operand;
     end
-    booth_rows[ROWS-2] = bias;
-    booth_rows[ROWS-1] = SIGN_CONSTANT;
+    return SUM_WIDTH'({!selected[DATA_WIDTH-1], selected[DATA_WIDTH-2:0]}) << shift;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    localparam longint EVEN_CONSTANT = lane_constant(EVEN_CONSTANTS, lane);
+    localparam longint ODD_CONSTANT = lane_constant(ODD_CONSTANTS, lane);
+    localparam int LANE_ROWS = lane_rows(lane);
+    localparam int BASE = lane_base(lane);
+
+    logic [DATA_WIDTH-1:0] operand;
+
+    assign operand = operands[lane*DATA_WIDTH +: DATA_WIDTH];
+
+    for (genvar row = 0; row < LANE_ROWS; row++) begin : g_row
+      localparam bit EVEN_PRESENT = row < term_count(EVEN_CONSTANT);
+      localparam bit ODD_PRESENT = row < term_count(ODD_CONSTANT);
+      localparam bit EVEN_NEGATIVE = term_negative(EVEN_CONSTANT, row);
+      localparam bit ODD_NEGATIVE = term_negative(ODD_CONSTANT, row);
+      localparam int EVEN_SHIFT = row_shift(EVEN_CONSTANTS, ODD_CONSTANTS, lane, row);
+      localparam int ODD_SHIFT = row_shift(ODD_CONSTANTS, EVEN_CONSTANTS, lane, row);
+
+      logic                 inverted;
+      logic [SUM_WIDTH-1:0] correction;
+
+      assign inverted = negate[lane] ^ (odd ? ODD_NEGATIVE : EVEN_NEGATIVE);
+      assign term_rows[BASE + row] = odd ? term_row(operand, ODD_PRESENT, inverted, ODD_SHIFT)
+                                         : term_row(operand, EVEN_PRESENT, inverted, EVEN_SHIFT);
+
+      if (row == 0) begin : g_first
+        assign correction = odd ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
+                                : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT);
+      end else begin : g_next
+        assign correction = g_row[row-1].correction
+                          | (odd ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
+                                 : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT));
+      end
+    end
+
+    assign term_rows[lane_base(4) + lane] = g_row[LANE_ROWS-1].correction;
   end
+
+  assign term_rows[ROWS-2] = rounding;
+  assign term_rows[ROWS-1] = odd ? ODD_OFFSET : EVEN_OFFSET;
 
   // CARRY-SAVE REDUCTION
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -98,8 +210,8 @@ module transform_dot #(
     logic [SUM_WIDTH-1:0] outputs [rows_after(level + 1)];
 
     for (genvar row = 0; row < INPUTS; row++) begin : g_input
-      if (level == 0) begin : g_booth
-        assign inputs[row] = booth_rows[row];
+      if (level == 0) begin : g_term
+        assign inputs[row] = term_rows[row];
       end else begin : g_previous
         assign inputs[row] = g_level[level-1].outputs[row];
       end

@@ -144,13 +144,52 @@ a decoder's, which does not decode the uncoded block.
 Data flow and schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Blocks go through in the order 0 to 7 of the macroblock. Each 1-D pass
-delivers one value a cycle, so a pass over a block takes 64 cycles and the
-two passes of a transform overlap on successive blocks. Every 1-D engine
-has four lanes, each a 12-bit or 14-bit constant times a 10-bit to 16-bit
-sample. The products are formed as radix-4 Booth rows, reduced to
-carry-save form in one stage and added in the next (``transform_dot``). A forward step uses all four lanes for one output. An
-inverse step pair gives E[j] and O[j] and then the two outputs j and 7-j.
+Blocks go through in the order 0 to 7 of the macroblock. Every 1-D engine
+takes a held row or column of eight samples and gives one output a step,
+so eight steps cover it. The DCT has one engine for rows and one for
+columns, and each delivers one value a cycle. The IDCT has a single engine
+for both of its passes (see below).
+
+The sums are those of the integer definitions above, arranged so that a
+lane always multiplies by a fixed constant. The forward engine holds
+e0 = s[0] + s[3], e1 = s[1] + s[2], f0 = s[0] - s[3], f1 = s[1] - s[2] and
+d[0..3], and the inverse engine holds X[0..7]. Each row of the odd part of
+the basis is a signed permutation of K1, K3, K5 and K7, so the lanes are
+paired as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - even step
+     - odd step
+   * - 0
+     - K4
+     - K1
+   * - 1
+     - K4
+     - K3
+   * - 2
+     - K2
+     - K5
+   * - 3
+     - K6
+     - K7
+
+K_u is the magnitude from the table of constants (K0 = K4). In the forward
+engine X[0] = K4 e0 + K4 e1, X[4] = K4 e0 - K4 e1, X[2] = K2 f0 + K6 f1
+and X[6] = K6 f0 - K2 f1 use lanes 0 and 1 or lanes 2 and 3, and an odd
+step uses all four. In the inverse engine the even step of pair j gives
+E[j] and the odd step O[j], and the outputs j and 7 - j follow from the
+pair. Every step selects a held value and a sign for each lane.
+
+A lane multiplies by shift and add. Each constant is written in
+non-adjacent form, and row r of a lane adds the r-th term of the constant
+of the step, so the forward engines have 18 rows of terms and the
+inverse engine 22, against 24 and 28 radix-4 Booth rows with variable
+constants. A negative term enters as the inverted operand with a one in a
+correction row. The rows are reduced to carry-save form in one pipeline
+stage and added in the next (``transform_dot``).
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +229,15 @@ block 5 while block 6 goes out. The two passes never wait on each other in
 a circle, because every slot that a column pass waits for is freed by a row
 read that comes earlier in the row order.
 
+The IDCT engine loads from two collectors, one filled from the coefficient
+stream and one from the TRB reads. When both hold a complete set, the row
+goes first, because rows free the TRB slots that later columns wait for.
+The engine has 1,024 steps of work per macroblock, so it sets the length
+of the stage. It starts when the first column of block 0 has passed the
+quantizers, about 110 cycles after ``start``. A collector takes the first
+sample of its next set in the cycle that the engine loads it, so the engine
+is idle for only about 18 cycles once it has started.
+
 The CUR address of row r of block b in slot s is 128s + 4(8(b >> 1) + r) +
 2(b & 1) + w for luma and 128s + 64 + 32(b & 1) + 2(8((b >> 1) & 1) + r) + w
 for chroma, with w = 0 or 1. The PRED address uses the same layout. Pixel i of
@@ -214,14 +262,15 @@ stops the chain one buffer at a time, without losing a value.
      - 4 coefficients
      - a column step issues when buffer count + steps in flight < 4
    * - ``quantizer``
-     - 4 level pairs, 8 level-weight pairs
+     - 5 level pairs, 8 level-weight pairs
      - a coefficient enters when both buffers hold it and the 6 in flight
    * - ``inverse_quantizer``
      - 6 coefficients
      - a level enters when count + 4 in flight < 6
    * - ``idct``
      - 4 output pairs, then one assembled row
-     - an even step issues when count + pairs in flight < 4
+     - an even step of a row issues when count + pairs in flight < 4,
+       and steps of a column never wait
    * - ``reconstruct``
      - one beat
      - a row is taken when its prediction words are in and the beat
@@ -395,10 +444,10 @@ stalls of ``level_ready``, ``recon_ready`` and CUR port A). Cycles from
      - cycles
      - budget
    * - I or P, with reconstruction
-     - 852 to 854
+     - 1,158 to 1,160
      - 1,200
    * - B, levels only
-     - 673
+     - 610
      - 1,200
 
 Two paths are not reached from the chain and stay unchecked: the TRB
