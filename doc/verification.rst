@@ -239,6 +239,84 @@ the row change. The mean is printed beside it.
 fill beat of a macroblock's current-picture data to its word with
 ``coef_last``, with ``coef_ready`` held high.
 
+Mutants
+-------
+
+We run the mutant check with its default seed (``signoff run
+signoff/me_transform.toml --only mutants``). The draw is taken from the RTL
+text, so it stays the same while the RTL does. A mutant that is proved
+equivalent is replaced by another draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - counted
+     - caught
+     - survived
+     - proved equivalent
+     - score
+     - bar
+   * - all modules
+     - 30
+     - 27
+     - 3
+     - 2
+     - 90%
+     - 85%
+   * - control logic
+     - 20
+     - 19
+     - 1
+     - 0
+     - 95%
+     - 70%
+
+The prover runs out of time on the four survivors. We worked each of them
+through against the specification, and none can change a port under any
+input, so stronger vectors or checks cannot catch them. They stay as
+weaknesses of the draw. The testbench is not changed for them, and it does
+not look inside the design to find them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no port sees it
+   * - 16
+     - ``rtl/refine_lanes.sv`` line 70, bit 0 of the ninth top tap stuck at
+       1 where tap d of lane 7 is chosen without a vertical half-pel
+     - With the vertical flag low, tap c equals tap a and tap d equals tap
+       b, so the lane sums 2a + 2b + 2. The mutant adds 1 to this even sum
+       when b is even, which never changes the sum shifted right by two.
+       The prediction, the SADs and the winner stay the same for every pair
+       of pixels.
+   * - 17
+     - ``rtl/mb_sequencer.sv`` line 524, ``refine_busy`` stuck at 0 in the
+       enable of the refine gate
+     - The refine's ``busy`` is high from the cycle after ``start`` until
+       ``done`` rises, and ``refine_active`` from the cycle before
+       ``start`` through the cycle of ``done``, so the busy term never
+       opens the gate by itself. After a flush, ``abandon`` holds the refine
+       in reset from the next cycle on. The term is there because every
+       gate follows the same rule.
+   * - 25
+     - ``rtl/sram_sp_512x64.sv`` line 12, ``A_MEN`` of WIN1 stuck at 1
+     - ``window_fill`` raises ``write`` only together with the enable, so
+       the writes are unchanged and the extra cycles are reads. Refine takes
+       a window word only in the cycle after its granted read, so the extra
+       reads reach nothing that is used. The cost is power. The check sets
+       such reads aside, but its analysis does not finish on this design.
+   * - 99
+     - ``rtl/quantizer.sv`` line 146, ``active`` stuck at 1 in
+       ``coefficient_ready``
+     - Ready then also rises before the first ``start`` and after a unit
+       reset, until the next ``start``. The dct offers coefficients only
+       after that same ``start``, and both units share the unit reset, so
+       ``coefficient_valid`` is low in every cycle that differs. After the
+       512th coefficient the count closes ready in both versions.
+
 What is not checked
 -------------------
 
