@@ -1,0 +1,148 @@
+DESIGN ?= me_transform
+BUILD ?= build/$(DESIGN)
+SETUP ?= build/setup
+NUM_THREADS ?= 4
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+DESIGN_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
+CLOCK_PERIOD_PS = 8474
+FLOW_SDC = constraints/me_transform_flow.sdc
+SDC_FILES = constraints/me_transform.sdc constraints/me_transform_flow.sdc \
+  constraints/me_transform_func.sdc constraints/me_transform_shift.sdc
+
+STAGE_ENV = DESIGN=$(DESIGN) RESULTS=$(BUILD) SETUP_DIR=$(SETUP) SDC=$(FLOW_SDC) MACROS="$(MACROS)"
+RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
+
+SETUP_FILES = $(SETUP)/sg13g2_tech.lef $(SETUP)/tracks.tcl $(SETUP)/dont_use.txt \
+  $(SETUP)/clock_cells.txt $(SETUP)/logic_cells.txt $(SETUP)/layer_rc.tcl
+VIEW_INPUTS = flow/read_views.tcl $(SETUP_FILES)
+
+# A stage reruns when the content of its inputs, or a setting it takes, changes.
+# Its .sha file keeps its date while the hash holds, so make skips the stage.
+define content_hash
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
+  check-floorplan check-floorplan-fails cts route final gds views signoff clean FORCE
+
+setup: $(SETUP)/check.txt
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+global_place: $(BUILD)/4_gpl.odb
+place: $(BUILD)/5_place.odb
+
+# SETUP
+$(SETUP)/setup.sha: FORCE
+	$(call content_hash,flow/setup/*.py,$(PDK_ROOT))
+
+$(SETUP_FILES) &: $(SETUP)/setup.sha
+	cd flow/setup && $(PYTHON) make_tech.py $(abspath $(SETUP))
+	cd flow/setup && $(PYTHON) make_cell_lists.py $(abspath $(SETUP))
+	cd flow/setup && $(PYTHON) make_layer_rc.py $(abspath $(SETUP))
+
+$(SETUP)/check.txt: $(SETUP_FILES)
+	cd flow/setup && $(PYTHON) check_setup.py $(abspath $(SETUP)) > $(abspath $@)
+
+check-setup: $(SETUP)/check.txt
+	cat $<
+
+# The loosened set-up must fail, or the check proves nothing.
+check-setup-fails: $(SETUP_FILES)
+	rm -rf build/setup_loosened
+	cp -r tests/cases/setup_loosened build/setup_loosened
+	sed 's/^\(  WIDTH\s*\)0\.20 ;/\10.18 ;/' $(SETUP)/sg13g2_tech.lef > build/setup_loosened/sg13g2_tech.lef
+	cd flow/setup && ! $(PYTHON) check_setup.py $(abspath build/setup_loosened) > $(abspath build/setup_loosened/check.txt)
+	grep -q 'FAIL dont_use.txt frees sg13g2_lgcp_1' build/setup_loosened/check.txt
+	grep -q 'FAIL Metal2 WIDTH is 0.18' build/setup_loosened/check.txt
+
+# SYNTHESIS
+$(BUILD)/1_synth.sha: FORCE | $(SETUP_FILES)
+	$(call content_hash,$(DESIGN_FILES) flow/synth.tcl $(SETUP)/dont_use.txt $(ABC_SCRIPT),$(DESIGN_FILES) $(ABC_SCRIPT) $(CLOCK_PERIOD_PS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.sha
+	STAGE_DIR=$(BUILD) SETUP_DIR=$(SETUP) DESIGN=$(DESIGN) DESIGN_FILES="$(DESIGN_FILES)" MACROS="$(MACROS)" \
+	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+
+# FLOORPLAN, MACROS, PINS AND SCAN REPLACEMENT
+$(BUILD)/2_floorplan.sha: FORCE | $(BUILD)/1_synth.v
+	$(call content_hash,$(BUILD)/1_synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha
+	$(RUN_OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
+
+# POWER GRID
+$(BUILD)/3_pdn.sha: FORCE | $(BUILD)/2_floorplan.odb
+	$(call content_hash,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(VIEW_INPUTS),$(NUM_THREADS))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha
+	$(RUN_OPENROAD) -log $(BUILD)/3_pdn.log flow/pdn.tcl
+
+# GLOBAL PLACEMENT AND SCAN STITCHING
+$(BUILD)/4_gpl.sha: FORCE | $(BUILD)/3_pdn.odb
+	$(call content_hash,$(BUILD)/3_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sha
+	$(RUN_OPENROAD) -log $(BUILD)/4_gpl.log flow/global_place.tcl
+
+# DETAILED PLACEMENT WITH REPAIR
+$(BUILD)/5_place.sha: FORCE | $(BUILD)/4_gpl.odb
+	$(call content_hash,$(BUILD)/4_gpl.odb flow/place.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.sha
+	$(RUN_OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
+
+# CHECKS
+# The SDC must match every object it names and leave no endpoint unconstrained.
+# STA-1010 only notes that the two asynchronous clocks share no period.
+$(BUILD)/ci_checks.txt: $(BUILD)/4_gpl.odb flow/ci_checks.tcl $(SDC_FILES)
+	$(RUN_OPENROAD) -log $(BUILD)/ci_checks.log flow/ci_checks.tcl
+	! grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-[0-9]+\]' $(BUILD)/ci_checks.log | grep -v 'STA-1010'
+	grep -q '^CI CHECKS PASS' $(BUILD)/ci_checks.log
+	cp $(BUILD)/ci_checks.log $@
+
+check-floorplan: $(BUILD)/4_gpl.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py $(BUILD)/4_gpl.odb
+
+# A macro moved out of its row and turned must fail the check.
+check-floorplan-fails: $(BUILD)/4_gpl.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python tests/cases/floorplan_broken.py $(BUILD)/4_gpl.odb build/floorplan_broken.odb
+	! $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py build/floorplan_broken.odb \
+	  $(BUILD)/2_floorplan.odb > build/floorplan_broken.txt
+	grep -q 'FAIL u_win1.u_macro is turned to R90' build/floorplan_broken.txt
+
+ci-flow: setup check-setup-fails $(BUILD)/ci_checks.txt check-floorplan check-floorplan-fails
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) ci-flow
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_gpl.odb
+
+# LAYOUT PICTURE
+image: $(BUILD)/5_place.png
+
+$(BUILD)/5_place.png: $(BUILD)/5_place.odb scripts/layout_boxes.py scripts/layout_image.py
+	$(OPENROAD) -no_init -exit -python scripts/layout_boxes.py $(BUILD)/5_place.odb $(BUILD)/5_place.boxes
+	klayout -zz -rd boxes_file=$(BUILD)/5_place.boxes -rd image_file=$@ -r scripts/layout_image.py
+
+# LATER STAGES
+cts route final gds views signoff:
+	@echo "$@ is not written yet" && false
+
+clean:
+	rm -rf $(BUILD) $(SETUP)
+
+FORCE:

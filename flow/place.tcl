@@ -1,0 +1,32 @@
+source flow/read_views.tcl
+read_db $::env(RESULTS)/4_gpl.odb
+read_sdc $::env(SDC)
+source $::env(SETUP_DIR)/layer_rc.tcl
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "\n"]
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format end -corner slow
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 -corner slow
+
+global_connect
+write_db $::env(RESULTS)/5_place.odb
