@@ -68,8 +68,6 @@ set_output_delay {*}$fs_outside -max $west_delay $west_outputs
 set_output_delay {*}$fs_outside -min 0.0 $west_outputs
 
 # SCAN PORTS ON CORE_CLK
-# In functional mode the tester is idle and these ports carry no data, so a
-# zero delay only keeps every path through them timed.
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports {scan_out*}]
 if {$sdc_mode eq "func"} {
@@ -77,10 +75,24 @@ if {$sdc_mode eq "func"} {
 } else {
   set scan_delay 10.0
 }
-set_input_delay {*}$core_outside -max $scan_delay $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_delay $scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+if {$sdc_mode eq "func" && $sdc_hold_test_inputs} {
+  # In functional sign-off the tester is idle and the chain ports carry no
+  # data, so they get no budget. They are bounded like the resets, so that
+  # every path through them stays timed.
+  set chain_inputs [get_ports scan_in*]
+  set chain_outputs [get_ports scan_out*]
+  set_input_delay {*}$core_outside -max $scan_delay [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+  set_max_delay 8.0 -ignore_clock_latency -from $chain_inputs
+  set_false_path -hold -from $chain_inputs
+  set_max_delay 8.0 -ignore_clock_latency -to $chain_outputs
+  set_false_path -hold -to $chain_outputs
+} else {
+  set_input_delay {*}$core_outside -max $scan_delay $scan_inputs
+  set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+  set_output_delay {*}$core_outside -max $scan_delay $scan_outputs
+  set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+}
 
 # The flow leaves scan_en free and so times shift paths at the functional
 # periods. Scan ports then count against both clocks, and the pairs of
@@ -121,6 +133,10 @@ set_false_path -hold -to $synchronizers
 
 # FIFO entries are written in one domain and read in the other only after
 # their pointer has passed a synchronizer, so the read path has the same bound.
-set fifo_entries [get_cells -hierarchical u_fs_interface.*_fifo.g_entry*]
-set_max_delay 8.0 -ignore_clock_latency -from $fifo_entries
-set_false_path -hold -from $fifo_entries
+# The scan path out of an entry stays in its own clock and keeps its checks.
+set fill_entries [get_cells -hierarchical u_fs_interface.u_fill_fifo.g_entry*]
+set_max_delay 8.0 -ignore_clock_latency -from $fill_entries -to [get_clocks core_clk]
+set_false_path -hold -from $fill_entries -to [get_clocks core_clk]
+set core_entries [get_cells -hierarchical {u_fs_interface.u_request_fifo.g_entry* u_fs_interface.u_recon_fifo.g_entry*}]
+set_max_delay 8.0 -ignore_clock_latency -from $core_entries -to [get_clocks fs_clk]
+set_false_path -hold -from $core_entries -to [get_clocks fs_clk]

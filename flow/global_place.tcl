@@ -10,7 +10,9 @@ set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+# Timing-driven placement keeps the transform datapaths together. Without it
+# repair chained long buffers between them and placement ended 0.46 ns worse.
+global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # SRAM READ REGISTERS
 # SRAM read data arrives late in the cycle and must enter a flop with no

@@ -56,19 +56,19 @@ set tr_width [microns [[$trb getMaster] getWidth]]
 set tr_height [microns [[$trb getMaster] getHeight]]
 set south_macros [expr {$cur_width + $pred_width + $tr_width}]
 set south_spare [expr {$core_width - $south_macros}]
-if {$south_spare < 2 * $channel} {
+if {$south_spare < 2 * ($channel + $site_width)} {
   error "south row needs [expr {$south_macros + 2 * $channel}] um, core is $core_width um wide"
 }
-if {$south_spare >= 4 * $channel} {
+if {$south_spare >= 4 * ($channel + $site_width)} {
   set south_margin [expr {($south_spare - 2 * $channel) / 2.0}]
   set south_gap $channel
 } else {
   set south_margin 0.0
-  set south_gap [expr {floor($south_spare / 2.0 / $site_width) * $site_width}]
+  set south_gap [expr {$south_spare / 2.0}]
 }
 set cur_x [expr {$core_left + floor($south_margin / $site_width) * $site_width}]
 set pred_x [expr {$core_left + ceil(($cur_x + $cur_width + $south_gap - $core_left) / $site_width) * $site_width}]
-set trb_x [expr {$core_left + floor(($pred_x + $pred_width + $south_gap - $core_left) / $site_width) * $site_width}]
+set trb_x [expr {$core_left + ceil(($pred_x + $pred_width + $south_gap - $core_left) / $site_width) * $site_width}]
 set trb_x [expr {min($trb_x, $core_right - $tr_width)}]
 place_macro -macro_name [$cur getName] -location [list $cur_x $core_bottom] -orientation MX -exact
 place_macro -macro_name [$pred getName] -location [list $pred_x $core_bottom] -orientation MX -exact

@@ -8,7 +8,9 @@ set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+# The SRAM pins allow 0.6 ns of slew. A fifth of margin keeps them inside it
+# after timing repair and legalization have moved their drivers.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,7 +1,3 @@
-# Eight chains balanced to one flop, stitched in placement order. The flops
-# of fs_clk come first, so only the chain that holds the change of clock needs
-# a lockup latch.
-
 proc clock_root {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver NULL
@@ -25,6 +21,8 @@ set chain_count 8
 set band_height 60.0
 
 # SCAN FLOPS BY CLOCK AND PLACE
+# The flops of fs_clk come first and each clock is swept in bands, so only
+# the one chain that holds the change of clock needs a lockup latch.
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {

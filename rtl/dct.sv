@@ -42,7 +42,7 @@ module dct (
   output logic [11:0] coefficient
 );
 
-  localparam int OUTPUT_DEPTH = 4;
+  localparam int OUTPUT_DEPTH = 5;
   localparam int READ_DEPTH = 4;
 
   // STAGE CONTROL
@@ -126,6 +126,8 @@ module dct (
   logic        row_complete;
   logic        row_load;
   logic        row_hold_free;
+  logic        staged_valid;
+  logic        staged_load;
 
   assign front_open = front_active && !tra_full[front_block[1:0]];
 
@@ -147,7 +149,7 @@ module dct (
   assign pred_read = pred_b_enable && pred_b_grant;
 
   assign row_complete = front_active && cur_have == 2'b11 && (intra_register || pred_have == 2'b11);
-  assign row_load = row_complete && row_hold_free;
+  assign row_load = row_complete && (!staged_valid || staged_load);
 
   always_ff @(posedge clk) begin
     cur_capture <= cur_a_read_data;
@@ -247,6 +249,33 @@ module dct (
     end
   end
 
+  // STAGED ROW
+  // The butterfly of a row is registered before the engine takes it, which keeps
+  // the residual subtraction and the sums out of the engine's load path.
+  logic [39:0] staged_sums;
+  logic [39:0] staged_differences;
+  logic [4:0]  staged_tag;
+
+  assign staged_load = staged_valid && row_hold_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (row_load) begin
+      staged_valid <= 1'b1;
+    end else if (staged_load) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      staged_sums <= row_sums;
+      staged_differences <= row_differences;
+      staged_tag <= {front_block[1:0], front_row};
+    end
+  end
+
   // ROW PASS
   logic        row_result_valid;
   logic [13:0] row_result;
@@ -262,10 +291,10 @@ module dct (
   ) u_row_engine (
     .clk              (clk),
     .rst_n            (rst_n),
-    .load             (row_load),
-    .load_sums        (row_sums),
-    .load_differences (row_differences),
-    .load_tag         ({front_block[1:0], front_row}),
+    .load             (staged_load),
+    .load_sums        (staged_sums),
+    .load_differences (staged_differences),
+    .load_tag         (staged_tag),
     .hold_free        (row_hold_free),
     .issue_enable     (1'b1),
     .in_flight        (),
@@ -366,8 +395,12 @@ module dct (
   );
 
   // COLUMN COLLECTOR
-  // The first four samples wait for their partners; the butterfly forms as the last four arrive.
+  // The first four samples wait for their partners, and the butterfly forms as the last
+  // four arrive. A pulled sample is registered before it is used, one cycle behind the pull.
   logic [2:0]  collect_index;
+  logic        sample_taken;
+  logic [2:0]  taken_index;
+  logic [13:0] taken_sample;
   logic [13:0] first_half [4];
   logic [59:0] next_sums;
   logic [59:0] next_differences;
@@ -376,19 +409,21 @@ module dct (
   logic        column_hold_free;
   logic [1:0]  partner;
 
-  assign partner = ~collect_index[1:0];
+  assign partner = ~taken_index[1:0];
   assign sample_pull = read_fifo_count != 3'd0 && (!collect_index[2] || !next_complete);
   assign column_load = next_complete && column_hold_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       collect_index <= 3'd0;
+      sample_taken <= 1'b0;
       next_complete <= 1'b0;
     end else begin
+      sample_taken <= sample_pull;
       if (sample_pull) begin
         collect_index <= collect_index + 3'd1;
       end
-      if (sample_pull && collect_index == 3'd7) begin
+      if (sample_taken && taken_index == 3'd7) begin
         next_complete <= 1'b1;
       end else if (column_load) begin
         next_complete <= 1'b0;
@@ -398,13 +433,23 @@ module dct (
 
   always_ff @(posedge clk) begin
     if (sample_pull) begin
-      if (!collect_index[2]) begin
-        first_half[collect_index[1:0]] <= sample;
-      end else begin
+      taken_index <= collect_index;
+      taken_sample <= sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_taken) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!taken_index[2] && taken_index[1:0] == 2'(slot)) begin
+          first_half[slot] <= taken_sample;
+        end
+      end
+      if (taken_index[2]) begin
         for (int pair = 0; pair < 4; pair++) begin
           if (partner == 2'(pair)) begin
-            next_sums[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} + {sample[13], sample};
-            next_differences[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} - {sample[13], sample};
+            next_sums[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} + {taken_sample[13], taken_sample};
+            next_differences[pair*15 +: 15] <= {first_half[pair][13], first_half[pair]} - {taken_sample[13], taken_sample};
           end
         end
       end

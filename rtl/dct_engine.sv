@@ -42,12 +42,17 @@ module dct_engine #(
 
   logic [WIDTH-1:0]         lane_operands [4];
   logic [3:0]               negate;
+  logic                     operand_valid;
   logic                     product_valid;
   logic                     sum_valid;
+  logic [2:0]               operand_index;
   logic [2:0]               product_index;
   logic [2:0]               sum_index;
+  logic [TAG_WIDTH-1:0]     operand_tag;
   logic [TAG_WIDTH-1:0]     product_tag;
   logic [TAG_WIDTH-1:0]     sum_tag;
+  logic [SUM_WIDTH-1:0]     partial_sum;
+  logic [SUM_WIDTH-1:0]     partial_carry;
   logic signed [SUM_WIDTH-1:0] sum;
   logic signed [SUM_WIDTH-1:0] shifted;
 
@@ -87,8 +92,8 @@ module dct_engine #(
 
   // LANE OPERANDS
   // Lanes multiply by (K4, K1), (K4, K3), (K2, K5) and (K6, K7) on even and odd steps.
-  // The products of a step are formed straight from the hold register in the cycle
-  // the step issues, so a new row or column may load in the cycle of the last step.
+  // The operands of a step leave the hold register in the cycle the step issues,
+  // so a new row or column may load in the cycle of the last step.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_operands[lane] = '0;
@@ -144,18 +149,22 @@ module dct_engine #(
   end
 
   always_ff @(posedge clk) begin
-    product_index <= step;
-    product_tag <= hold_tag;
+    operand_index <= step;
+    operand_tag <= hold_tag;
+    product_index <= operand_index;
+    product_tag <= operand_tag;
     sum_index <= product_index;
     sum_tag <= product_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      product_valid <= issue;
+      operand_valid <= issue;
+      product_valid <= operand_valid;
       sum_valid <= product_valid;
     end
   end
@@ -167,13 +176,18 @@ module dct_engine #(
     .EVEN_CONSTANTS ({16'd784, 16'd1892, 16'd1448, 16'd1448}),
     .ODD_CONSTANTS  ({16'd400, 16'd1138, 16'd1703, 16'd2009})
   ) u_dot (
-    .clk      (clk),
-    .odd      (step[0]),
-    .operands ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
-    .negate   (negate),
-    .rounding (ROUNDING),
-    .sum      (sum)
+    .clk           (clk),
+    .odd           (step[0]),
+    .operands      ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
+    .negate        (negate),
+    .rounding      (ROUNDING),
+    .partial_sum   (partial_sum),
+    .partial_carry (partial_carry)
   );
+
+  always_ff @(posedge clk) begin
+    sum <= partial_sum + partial_carry;
+  end
 
   // ROUND AND CLIP
   assign shifted = sum >>> SHIFT;
@@ -191,7 +205,7 @@ module dct_engine #(
   assign result_valid = sum_valid;
   assign result_index = sum_index;
   assign result_tag = sum_tag;
-  assign in_flight = 2'(product_valid) + 2'(sum_valid);
-  assign idle = !hold_valid && !product_valid && !sum_valid;
+  assign in_flight = 2'(operand_valid) + 2'(product_valid) + 2'(sum_valid);
+  assign idle = !hold_valid && !operand_valid && !product_valid && !sum_valid;
 
 endmodule

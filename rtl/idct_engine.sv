@@ -44,38 +44,45 @@ module idct_engine #(
   logic [INPUT_WIDTH-1:0]   lane_operands [4];
   logic [3:0]               negate;
   logic [SUM_WIDTH-1:0]     rounding;
+  logic                     final_step;
+  logic                     operand_valid;
   logic                     product_valid;
-  logic                     sum_valid;
+  logic                     split_valid;
+  logic [2:0]               operand_step;
   logic [2:0]               product_step;
-  logic [2:0]               sum_step;
+  logic [2:0]               split_step;
+  logic                     operand_row;
   logic                     product_row;
-  logic                     sum_row;
+  logic                     split_row;
+  logic [TAG_WIDTH-1:0]     operand_tag;
   logic [TAG_WIDTH-1:0]     product_tag;
-  logic [TAG_WIDTH-1:0]     sum_tag;
-  logic signed [SUM_WIDTH-1:0] sum;
-  logic signed [SUM_WIDTH-1:0] even_sum;
-  logic signed [SUM_WIDTH-1:0] total_low;
-  logic signed [SUM_WIDTH-1:0] total_high;
+  logic [TAG_WIDTH-1:0]     split_tag;
+  logic [SUM_WIDTH-1:0]     partial_sum;
+  logic [SUM_WIDTH-1:0]     partial_carry;
   logic                     pair_done;
 
   // HOLD AND STEP COUNTER
   // Credit is asked only on even steps, and the odd step follows unconditionally.
+  // Step 7 therefore always issues in the cycle after step 6, and final_step marks
+  // that cycle from a register, which keeps the counter out of the load decision.
   assign issue = hold_valid && (step[0] || issue_enable);
-  assign hold_free = !hold_valid || (issue && step == 3'd7);
+  assign hold_free = !hold_valid || final_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
       hold_row <= 1'b0;
       step <= 3'd0;
+      final_step <= 1'b0;
     end else begin
       if (issue) begin
         step <= step + 3'd1;
       end
+      final_step <= issue && step == 3'd6;
       if (load) begin
         hold_valid <= 1'b1;
         hold_row <= load_row;
-      end else if (issue && step == 3'd7) begin
+      end else if (final_step) begin
         hold_valid <= 1'b0;
       end
     end
@@ -138,76 +145,150 @@ module idct_engine #(
   end
 
   always_ff @(posedge clk) begin
-    product_step <= step;
-    product_row <= hold_row;
-    product_tag <= hold_tag;
-    sum_step <= product_step;
-    sum_row <= product_row;
-    sum_tag <= product_tag;
+    operand_step <= step;
+    operand_row <= hold_row;
+    operand_tag <= hold_tag;
+    product_step <= operand_step;
+    product_row <= operand_row;
+    product_tag <= operand_tag;
+    split_step <= product_step;
+    split_row <= product_row;
+    split_tag <= product_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      split_valid <= 1'b0;
     end else begin
-      product_valid <= issue;
-      sum_valid <= product_valid;
+      operand_valid <= issue;
+      product_valid <= operand_valid;
+      split_valid <= product_valid && product_step[0];
     end
   end
 
-  // PRODUCTS AND SUM
+  // PRODUCTS IN CARRY-SAVE FORM
   transform_dot #(
     .DATA_WIDTH     (INPUT_WIDTH),
     .SUM_WIDTH      (SUM_WIDTH),
     .EVEN_CONSTANTS ({16'd3135, 16'd7568, 16'd5793, 16'd5793}),
     .ODD_CONSTANTS  ({16'd1598, 16'd4551, 16'd6811, 16'd8035})
   ) u_dot (
-    .clk      (clk),
-    .odd      (step[0]),
-    .operands ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
-    .negate   (negate),
-    .rounding (rounding),
-    .sum      (sum)
+    .clk           (clk),
+    .odd           (step[0]),
+    .operands      ({lane_operands[3], lane_operands[2], lane_operands[1], lane_operands[0]}),
+    .negate        (negate),
+    .rounding      (rounding),
+    .partial_sum   (partial_sum),
+    .partial_carry (partial_carry)
   );
 
+  // BUTTERFLY IN CARRY-SAVE FORM
+  // The even sum waits in carry-save form for its odd partner. Both outputs of the
+  // pair come from four rows, and E - O adds the inverted odd rows plus two, one in
+  // the free low bit of each carry row.
+  localparam int LOW_WIDTH = SUM_WIDTH / 2;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+
+  logic [SUM_WIDTH-1:0] even_sum;
+  logic [SUM_WIDTH-1:0] even_carry;
+
   always_ff @(posedge clk) begin
-    if (sum_valid && !sum_step[0]) begin
-      even_sum <= sum;
+    if (product_valid && !product_step[0]) begin
+      even_sum <= partial_sum;
+      even_carry <= partial_carry;
     end
   end
 
-  // BUTTERFLY, ROUND AND CLIP
-  assign total_low = even_sum + sum;
-  assign total_high = even_sum - sum;
-
-  function automatic logic [COLUMN_WIDTH-1:0] scale(input logic signed [SUM_WIDTH-1:0] total, input logic row);
-    logic signed [SUM_WIDTH-1:0] shifted;
-    logic signed [SUM_WIDTH-1:0] highest;
-    if (row) begin
-      shifted = total >>> ROW_SHIFT;
-      highest = SUM_WIDTH'((1 << (ROW_WIDTH - 1)) - 1);
-    end else begin
-      shifted = total >>> COLUMN_SHIFT;
-      highest = SUM_WIDTH'((1 << (COLUMN_WIDTH - 1)) - 1);
-    end
-    if (shifted > highest) begin
-      return highest[COLUMN_WIDTH-1:0];
-    end
-    if (shifted < -highest - 1) begin
-      return COLUMN_WIDTH'(-highest - 1);
-    end
-    return shifted[COLUMN_WIDTH-1:0];
+  function automatic logic [2*SUM_WIDTH-1:0] compress(input logic [SUM_WIDTH-1:0] first,
+                                                      input logic [SUM_WIDTH-1:0] second,
+                                                      input logic [SUM_WIDTH-1:0] third,
+                                                      input logic [SUM_WIDTH-1:0] fourth,
+                                                      input logic                 carry_in);
+    logic [SUM_WIDTH-1:0] sum_one;
+    logic [SUM_WIDTH-1:0] majority_one;
+    logic [SUM_WIDTH-1:0] carry_one;
+    logic [SUM_WIDTH-1:0] sum_two;
+    logic [SUM_WIDTH-1:0] majority_two;
+    logic [SUM_WIDTH-1:0] carry_two;
+    sum_one = first ^ second ^ third;
+    majority_one = (first & second) | (first & third) | (second & third);
+    carry_one = {majority_one[SUM_WIDTH-2:0], carry_in};
+    sum_two = sum_one ^ carry_one ^ fourth;
+    majority_two = (sum_one & carry_one) | (sum_one & fourth) | (carry_one & fourth);
+    carry_two = {majority_two[SUM_WIDTH-2:0], carry_in};
+    return {carry_two, sum_two};
   endfunction
 
-  assign result_low = scale(total_low, sum_row);
-  assign result_high = scale(total_high, sum_row);
+  logic [2*SUM_WIDTH-1:0] low_rows;
+  logic [2*SUM_WIDTH-1:0] high_rows;
+  logic [LOW_WIDTH:0]     low_part;
+  logic [LOW_WIDTH:0]     high_part;
 
-  assign pair_done = sum_valid && sum_step[0];
+  assign low_rows = compress(even_sum, even_carry, partial_sum, partial_carry, 1'b0);
+  assign high_rows = compress(even_sum, even_carry, ~partial_sum, ~partial_carry, 1'b1);
+  assign low_part = {1'b0, low_rows[LOW_WIDTH-1:0]} + {1'b0, low_rows[SUM_WIDTH +: LOW_WIDTH]};
+  assign high_part = {1'b0, high_rows[LOW_WIDTH-1:0]} + {1'b0, high_rows[SUM_WIDTH +: LOW_WIDTH]};
+
+  // SPLIT ADDITION
+  // The lower half is added in the odd step's product cycle and its carry goes into
+  // the upper half in the next cycle, so no stage holds a full-width carry chain.
+  logic [LOW_WIDTH:0]    split_low;
+  logic [LOW_WIDTH:0]    split_high;
+  logic [HIGH_WIDTH-1:0] low_upper_sum;
+  logic [HIGH_WIDTH-1:0] low_upper_carry;
+  logic [HIGH_WIDTH-1:0] high_upper_sum;
+  logic [HIGH_WIDTH-1:0] high_upper_carry;
+
+  always_ff @(posedge clk) begin
+    split_low <= low_part;
+    split_high <= high_part;
+    low_upper_sum <= low_rows[LOW_WIDTH +: HIGH_WIDTH];
+    low_upper_carry <= low_rows[SUM_WIDTH + LOW_WIDTH +: HIGH_WIDTH];
+    high_upper_sum <= high_rows[LOW_WIDTH +: HIGH_WIDTH];
+    high_upper_carry <= high_rows[SUM_WIDTH + LOW_WIDTH +: HIGH_WIDTH];
+  end
+
+  logic [SUM_WIDTH-1:0] total_low;
+  logic [SUM_WIDTH-1:0] total_high;
+
+  assign total_low[LOW_WIDTH-1:0] = split_low[LOW_WIDTH-1:0];
+  assign total_low[SUM_WIDTH-1:LOW_WIDTH] = low_upper_sum + low_upper_carry + HIGH_WIDTH'(split_low[LOW_WIDTH]);
+  assign total_high[LOW_WIDTH-1:0] = split_high[LOW_WIDTH-1:0];
+  assign total_high[SUM_WIDTH-1:LOW_WIDTH] = high_upper_sum + high_upper_carry + HIGH_WIDTH'(split_high[LOW_WIDTH]);
+
+  // ROUND AND CLIP
+  // A shifted total fits when its bits above the output width all equal its sign.
+  function automatic logic [COLUMN_WIDTH-1:0] scale(input logic [SUM_WIDTH-1:0] total, input logic row);
+    logic [SUM_WIDTH-COLUMN_SHIFT-1:0] column_value;
+    logic [SUM_WIDTH-ROW_SHIFT-1:0]    row_value;
+    logic [SUM_WIDTH-COLUMN_SHIFT-COLUMN_WIDTH:0] column_top;
+    logic [SUM_WIDTH-ROW_SHIFT-ROW_WIDTH:0]       row_top;
+    column_value = total[SUM_WIDTH-1:COLUMN_SHIFT];
+    row_value = total[SUM_WIDTH-1:ROW_SHIFT];
+    column_top = column_value[SUM_WIDTH-COLUMN_SHIFT-1:COLUMN_WIDTH-1];
+    row_top = row_value[SUM_WIDTH-ROW_SHIFT-1:ROW_WIDTH-1];
+    if (row) begin
+      if (&row_top || !(|row_top)) begin
+        return COLUMN_WIDTH'(signed'(row_value[ROW_WIDTH-1:0]));
+      end
+      return COLUMN_WIDTH'(signed'({row_top[SUM_WIDTH-ROW_SHIFT-ROW_WIDTH], {(ROW_WIDTH-1){!row_top[SUM_WIDTH-ROW_SHIFT-ROW_WIDTH]}}}));
+    end
+    if (&column_top || !(|column_top)) begin
+      return column_value[COLUMN_WIDTH-1:0];
+    end
+    return {column_top[SUM_WIDTH-COLUMN_SHIFT-COLUMN_WIDTH], {(COLUMN_WIDTH-1){!column_top[SUM_WIDTH-COLUMN_SHIFT-COLUMN_WIDTH]}}};
+  endfunction
+
+  assign result_low = scale(total_low, split_row);
+  assign result_high = scale(total_high, split_row);
+
+  assign pair_done = split_valid;
   assign result_valid = pair_done;
-  assign result_row = sum_row;
-  assign result_index = sum_step[2:1];
-  assign result_tag = sum_tag;
+  assign result_row = split_row;
+  assign result_index = split_step[2:1];
+  assign result_tag = split_tag;
 
   // PAIRS IN FLIGHT
   always_ff @(posedge clk or negedge rst_n) begin

@@ -143,17 +143,91 @@ module inverse_quantizer (
     index_2 <= index_1;
   end
 
-  // STAGE 3: PRODUCT IN TWO HALVES
-  logic [15:0]        product_low_3;
-  logic [19:0]        product_high_3;
+  // STAGE 3: PRODUCT IN CARRY-SAVE FORM, CARRY OUT OF THE LOW 5 BITS
+  // The rows are summed in a tree of full adders, and the bits above the division
+  // by 32 are added in the next stage, so no stage holds a full multiplier.
+  function automatic int rows_after(input int rows, input int tiers);
+    int remaining;
+    remaining = rows;
+    for (int tier = 0; tier < tiers; tier++) begin
+      remaining = 2 * (remaining / 3) + remaining % 3;
+    end
+    return remaining;
+  endfunction
+
+  function automatic int tiers_for(input int rows);
+    int tier;
+    int remaining;
+    tier = 0;
+    remaining = rows;
+    while (remaining > 2) begin
+      remaining = 2 * (remaining / 3) + remaining % 3;
+      tier++;
+    end
+    return tier;
+  endfunction
+
+  localparam int PRODUCT_WIDTH = 28;
+  localparam int PRODUCT_ROWS = 13;
+  localparam int PRODUCT_TIERS = tiers_for(PRODUCT_ROWS);
+
+  logic [PRODUCT_WIDTH-1:0] product_rows [PRODUCT_ROWS];
+  logic [PRODUCT_WIDTH-1:0] product_sum;
+  logic [PRODUCT_WIDTH-1:0] product_carry;
+  logic [5:0]               product_low;
+
+  for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_product_row
+    assign product_rows[row] = term_2[row] ? (PRODUCT_WIDTH'(weight_scale_2) << row) : '0;
+  end
+
+  for (genvar tier = 0; tier < PRODUCT_TIERS; tier++) begin : g_product_tier
+    localparam int INPUTS = rows_after(PRODUCT_ROWS, tier);
+    localparam int GROUPS = INPUTS / 3;
+
+    logic [PRODUCT_WIDTH-1:0] inputs [INPUTS];
+    logic [PRODUCT_WIDTH-1:0] outputs [rows_after(PRODUCT_ROWS, tier + 1)];
+
+    for (genvar row = 0; row < INPUTS; row++) begin : g_input
+      if (tier == 0) begin : g_term
+        assign inputs[row] = product_rows[row];
+      end else begin : g_previous
+        assign inputs[row] = g_product_tier[tier-1].outputs[row];
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [PRODUCT_WIDTH-1:0] first;
+      logic [PRODUCT_WIDTH-1:0] second;
+      logic [PRODUCT_WIDTH-1:0] third;
+
+      assign first = inputs[3*group];
+      assign second = inputs[3*group+1];
+      assign third = inputs[3*group+2];
+      assign outputs[2*group] = first ^ second ^ third;
+      assign outputs[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+
+    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_rest
+      assign outputs[2*GROUPS+rest] = inputs[3*GROUPS+rest];
+    end
+  end
+
+  assign product_sum = g_product_tier[PRODUCT_TIERS-1].outputs[0];
+  assign product_carry = g_product_tier[PRODUCT_TIERS-1].outputs[1];
+  assign product_low = {1'b0, product_sum[4:0]} + {1'b0, product_carry[4:0]};
+
+  logic [22:0]        product_sum_3;
+  logic [22:0]        product_carry_3;
+  logic               product_low_3;
   logic               negative_3;
   logic               dc_3;
   logic signed [11:0] dc_value_3;
   logic [5:0]         index_3;
 
   always_ff @(posedge clk) begin
-    product_low_3 <= 16'((21'(term_2) * 21'(weight_scale_2[7:0])) >> 5);
-    product_high_3 <= term_2 * weight_scale_2[14:8];
+    product_sum_3 <= product_sum[27:5];
+    product_carry_3 <= product_carry[27:5];
+    product_low_3 <= product_low[5];
     negative_3 <= negative_2;
     dc_3 <= dc_2;
     dc_value_3 <= dc_value_2;
@@ -165,7 +239,7 @@ module inverse_quantizer (
   logic signed [11:0] value_4;
   logic [5:0]         index_4;
 
-  assign magnitude = {product_high_3, 3'b000} + 23'(product_low_3);
+  assign magnitude = product_sum_3 + product_carry_3 + 23'(product_low_3);
 
   always_ff @(posedge clk) begin
     if (dc_3) begin

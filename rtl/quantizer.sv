@@ -240,9 +240,88 @@ module quantizer (
     block_2 <= block_1;
   end
 
-  // STAGE 3: MAGNITUDE TIMES RECIPROCAL, IN TWO HALVES
-  logic [11:0] reciprocal_low_3;
-  logic [23:0] reciprocal_high_3;
+  // CARRY-SAVE REDUCTION
+  // Products are summed as rows in trees of full adders, and only the carry out of
+  // the bits below the shift is resolved in the same stage. The upper bits are added
+  // in the next stage, so no stage holds a multiplier with its full carry chain.
+  function automatic int rows_after(input int rows, input int levels);
+    int remaining;
+    remaining = rows;
+    for (int level = 0; level < levels; level++) begin
+      remaining = 2 * (remaining / 3) + remaining % 3;
+    end
+    return remaining;
+  endfunction
+
+  function automatic int levels_for(input int rows);
+    int level;
+    int remaining;
+    level = 0;
+    remaining = rows;
+    while (remaining > 2) begin
+      remaining = 2 * (remaining / 3) + remaining % 3;
+      level++;
+    end
+    return level;
+  endfunction
+
+  // STAGE 3: MAGNITUDE TIMES RECIPROCAL PLUS OFFSET, CARRY OUT OF THE LOW 12 BITS
+  // The intra offset enters at bit 12, because ((a R) >> 12) + offset equals
+  // (a R + offset 2^12) >> 12.
+  localparam int RECIPROCAL_WIDTH = 36;
+  localparam int RECIPROCAL_ROWS = 13;
+  localparam int RECIPROCAL_LEVELS = levels_for(RECIPROCAL_ROWS);
+
+  logic [RECIPROCAL_WIDTH-1:0] reciprocal_rows [RECIPROCAL_ROWS];
+  logic [RECIPROCAL_WIDTH-1:0] reciprocal_sum;
+  logic [RECIPROCAL_WIDTH-1:0] reciprocal_carry;
+  logic [12:0]                 reciprocal_low;
+
+  for (genvar row = 0; row < 12; row++) begin : g_reciprocal_row
+    assign reciprocal_rows[row] = magnitude_2[row] ? (RECIPROCAL_WIDTH'(wqm_capture[31:8]) << row) : '0;
+  end
+
+  assign reciprocal_rows[12] = RECIPROCAL_WIDTH'(offset) << 12;
+
+  for (genvar level = 0; level < RECIPROCAL_LEVELS; level++) begin : g_reciprocal_level
+    localparam int INPUTS = rows_after(RECIPROCAL_ROWS, level);
+    localparam int GROUPS = INPUTS / 3;
+
+    logic [RECIPROCAL_WIDTH-1:0] inputs [INPUTS];
+    logic [RECIPROCAL_WIDTH-1:0] outputs [rows_after(RECIPROCAL_ROWS, level + 1)];
+
+    for (genvar row = 0; row < INPUTS; row++) begin : g_input
+      if (level == 0) begin : g_term
+        assign inputs[row] = reciprocal_rows[row];
+      end else begin : g_previous
+        assign inputs[row] = g_reciprocal_level[level-1].outputs[row];
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [RECIPROCAL_WIDTH-1:0] first;
+      logic [RECIPROCAL_WIDTH-1:0] second;
+      logic [RECIPROCAL_WIDTH-1:0] third;
+
+      assign first = inputs[3*group];
+      assign second = inputs[3*group+1];
+      assign third = inputs[3*group+2];
+      assign outputs[2*group] = first ^ second ^ third;
+      assign outputs[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+
+    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_rest
+      assign outputs[2*GROUPS+rest] = inputs[3*GROUPS+rest];
+    end
+  end
+
+  assign reciprocal_sum = g_reciprocal_level[RECIPROCAL_LEVELS-1].outputs[0];
+  assign reciprocal_carry = g_reciprocal_level[RECIPROCAL_LEVELS-1].outputs[1];
+  assign reciprocal_low = {1'b0, reciprocal_sum[11:0]} + {1'b0, reciprocal_carry[11:0]};
+
+  logic [23:0] reciprocal_sum_3;
+  logic [23:0] reciprocal_carry_3;
+  logic        reciprocal_low_3;
   logic [7:0]  weight_3;
   logic        negative_3;
   logic        dc_3;
@@ -251,8 +330,9 @@ module quantizer (
   logic [2:0]  block_3;
 
   always_ff @(posedge clk) begin
-    reciprocal_low_3 <= 12'((24'(magnitude_2) * 24'(wqm_capture[19:8])) >> 12);
-    reciprocal_high_3 <= magnitude_2 * wqm_capture[31:20];
+    reciprocal_sum_3 <= reciprocal_sum[35:12];
+    reciprocal_carry_3 <= reciprocal_carry[35:12];
+    reciprocal_low_3 <= reciprocal_low[12];
     weight_3 <= wqm_capture[7:0];
     negative_3 <= negative_2;
     dc_3 <= dc_2;
@@ -261,8 +341,8 @@ module quantizer (
     block_3 <= block_2;
   end
 
-  // STAGE 4: SCALED MAGNITUDE WITH INTRA ROUNDING
-  logic [24:0] scaled_sum;
+  // STAGE 4: SCALED MAGNITUDE
+  logic [23:0] scaled_sum;
   logic [21:0] scaled_4;
   logic [7:0]  weight_4;
   logic        negative_4;
@@ -271,10 +351,10 @@ module quantizer (
   logic [5:0]  index_4;
   logic [2:0]  block_4;
 
-  assign scaled_sum = 25'(reciprocal_high_3) + 25'(reciprocal_low_3) + 25'(offset);
+  assign scaled_sum = reciprocal_sum_3 + reciprocal_carry_3 + 24'(reciprocal_low_3);
 
   always_ff @(posedge clk) begin
-    scaled_4 <= (scaled_sum > 25'h3FFFFF) ? 22'h3FFFFF : scaled_sum[21:0];
+    scaled_4 <= (scaled_sum[23:22] != 2'd0) ? 22'h3FFFFF : scaled_sum[21:0];
     weight_4 <= weight_3;
     negative_4 <= negative_3;
     dc_4 <= dc_3;
@@ -283,9 +363,59 @@ module quantizer (
     block_4 <= block_3;
   end
 
-  // STAGE 5: DIVISION BY TWICE THE SCALE, IN TWO HALVES
-  logic [21:0] divided_low_5;
-  logic [29:0] divided_high_5;
+  // STAGE 5: SCALED MAGNITUDE TIMES DIVISOR, CARRY OUT OF THE LOW 12 BITS
+  localparam int DIVIDED_WIDTH = 39;
+  localparam int DIVIDED_ROWS = 17;
+  localparam int DIVIDED_LEVELS = levels_for(DIVIDED_ROWS);
+
+  logic [DIVIDED_WIDTH-1:0] divided_rows [DIVIDED_ROWS];
+  logic [DIVIDED_WIDTH-1:0] divided_sum;
+  logic [DIVIDED_WIDTH-1:0] divided_carry;
+  logic [12:0]              divided_low;
+
+  for (genvar row = 0; row < DIVIDED_ROWS; row++) begin : g_divided_row
+    assign divided_rows[row] = divisor[row] ? (DIVIDED_WIDTH'(scaled_4) << row) : '0;
+  end
+
+  for (genvar level = 0; level < DIVIDED_LEVELS; level++) begin : g_divided_level
+    localparam int INPUTS = rows_after(DIVIDED_ROWS, level);
+    localparam int GROUPS = INPUTS / 3;
+
+    logic [DIVIDED_WIDTH-1:0] inputs [INPUTS];
+    logic [DIVIDED_WIDTH-1:0] outputs [rows_after(DIVIDED_ROWS, level + 1)];
+
+    for (genvar row = 0; row < INPUTS; row++) begin : g_input
+      if (level == 0) begin : g_term
+        assign inputs[row] = divided_rows[row];
+      end else begin : g_previous
+        assign inputs[row] = g_divided_level[level-1].outputs[row];
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic [DIVIDED_WIDTH-1:0] first;
+      logic [DIVIDED_WIDTH-1:0] second;
+      logic [DIVIDED_WIDTH-1:0] third;
+
+      assign first = inputs[3*group];
+      assign second = inputs[3*group+1];
+      assign third = inputs[3*group+2];
+      assign outputs[2*group] = first ^ second ^ third;
+      assign outputs[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+    end
+
+    for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : g_rest
+      assign outputs[2*GROUPS+rest] = inputs[3*GROUPS+rest];
+    end
+  end
+
+  assign divided_sum = g_divided_level[DIVIDED_LEVELS-1].outputs[0];
+  assign divided_carry = g_divided_level[DIVIDED_LEVELS-1].outputs[1];
+  assign divided_low = {1'b0, divided_sum[11:0]} + {1'b0, divided_carry[11:0]};
+
+  logic [26:0] divided_sum_5;
+  logic [26:0] divided_carry_5;
+  logic        divided_low_5;
   logic [7:0]  weight_5;
   logic        negative_5;
   logic        dc_5;
@@ -294,8 +424,9 @@ module quantizer (
   logic [2:0]  block_5;
 
   always_ff @(posedge clk) begin
-    divided_low_5 <= 22'((31'(scaled_4) * 31'(divisor[8:0])) >> 9);
-    divided_high_5 <= scaled_4 * divisor[16:9];
+    divided_sum_5 <= divided_sum[38:12];
+    divided_carry_5 <= divided_carry[38:12];
+    divided_low_5 <= divided_low[12];
     weight_5 <= weight_4;
     negative_5 <= negative_4;
     dc_5 <= dc_4;
@@ -305,7 +436,8 @@ module quantizer (
   end
 
   // STAGE 6: SATURATED MAGNITUDE
-  logic [19:0] quotient;
+  logic [26:0] divided_upper;
+  logic [18:0] quotient;
   logic [10:0] magnitude_6;
   logic [7:0]  weight_6;
   logic        negative_6;
@@ -314,10 +446,11 @@ module quantizer (
   logic [5:0]  index_6;
   logic [2:0]  block_6;
 
-  assign quotient = 20'((31'(divided_high_5) + 31'(divided_low_5)) >> 11);
+  assign divided_upper = divided_sum_5 + divided_carry_5 + 27'(divided_low_5);
+  assign quotient = divided_upper[26:8];
 
   always_ff @(posedge clk) begin
-    magnitude_6 <= (quotient > 20'd2047) ? 11'd2047 : quotient[10:0];
+    magnitude_6 <= (quotient[18:11] != 8'd0) ? 11'd2047 : quotient[10:0];
     weight_6 <= weight_5;
     negative_6 <= negative_5;
     dc_6 <= dc_5;

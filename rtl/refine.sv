@@ -206,22 +206,51 @@ module refine (
   assign fetch_column_word = {modulo_three(word_biased[6:2]), word_biased[1:0]};
   assign fetch_row_address = 9'({start_row, 3'b000}) + 9'({start_row, 2'b00});
 
+  // PASS START
+  // PASS_START always follows PASS_LOAD, so the pulse is registered from it. The
+  // row fetch and the accumulators take their own copies because of their fanout.
+  (* keep *) logic        pass_start;
+  (* keep *) logic        fetch_start;
+  (* keep *) logic        accumulator_clear;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_start <= 1'b0;
+    end else begin
+      pass_start <= (state == PASS_LOAD);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_start <= 1'b0;
+    end else begin
+      fetch_start <= (state == PASS_LOAD);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_clear <= 1'b0;
+    end else begin
+      accumulator_clear <= (state == PASS_LOAD);
+    end
+  end
+
   // WINDOW ROW FETCH
-  logic                   pass_start;
   logic                   row_release;
   logic                   half_release;
   logic [5:0]             rows_loaded;
   logic [3:0][9:0][7:0]   ring;
   logic [8:0]             win_address;
 
-  assign pass_start = (state == PASS_START);
   assign win0_address = win_address;
   assign win1_address = win_address;
 
   refine_row_fetch u_row_fetch (
     .clk            (clk),
     .rst_n          (rst_n),
-    .start          (pass_start),
+    .start          (fetch_start),
     .window         (pass_ref),
     .row_address    (fetch_row_address),
     .column_word    (fetch_column_word),
@@ -414,13 +443,28 @@ module refine (
   assign select_row = position_row(select_position);
   assign select_slot = issue_row[1:0] + {issue_half, 1'b0};
 
+  logic                   issue_x_half;
+  logic                   issue_y_half;
+  logic [1:0]             issue_top_slot;
+  logic [1:0]             issue_column;
+
+  always_comb begin
+    if (pass_kind == KIND_INTEGER) begin
+      issue_column = select_column;
+      issue_x_half = 1'b0;
+      issue_top_slot = select_slot + select_row;
+      issue_y_half = 1'b0;
+    end else begin
+      issue_column = (select_column == 2'd0) ? 2'd0 : 2'd1;
+      issue_x_half = (select_column != 2'd1);
+      issue_top_slot = select_slot + ((select_row == 2'd0) ? 2'd0 : 2'd1);
+      issue_y_half = (select_row != 2'd1);
+    end
+  end
+
   logic                   stage0_valid;
   logic [3:0]             stage0_position;
   logic [5:0]             stage0_word;
-  logic [1:0]             stage0_top_slot;
-  logic [1:0]             stage0_column;
-  logic                   stage0_x_half;
-  logic                   stage0_y_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -433,29 +477,19 @@ module refine (
   always_ff @(posedge clk) begin
     stage0_position <= (pass_kind == KIND_INTERPOLATE) ? 4'd0 : issue_position;
     stage0_word <= {issue_row, issue_half, issue_index[0]};
-    if (pass_kind == KIND_INTEGER) begin
-      stage0_column <= select_column;
-      stage0_x_half <= 1'b0;
-      stage0_top_slot <= select_slot + select_row;
-      stage0_y_half <= 1'b0;
-    end else begin
-      stage0_column <= (select_column == 2'd0) ? 2'd0 : 2'd1;
-      stage0_x_half <= (select_column != 2'd1);
-      stage0_top_slot <= select_slot + ((select_row == 2'd0) ? 2'd0 : 2'd1);
-      stage0_y_half <= (select_row != 2'd1);
-    end
   end
 
   // STAGES 1 AND 2: INTERPOLATION
+  // The lanes hold their own stage 0 copies of the selects.
   logic [7:0][7:0]        prediction;
 
   refine_lanes u_lanes (
     .clk           (clk),
     .ring          (ring),
-    .top_slot      (stage0_top_slot),
-    .column_select (stage0_column),
-    .x_half        (stage0_x_half),
-    .y_half        (stage0_y_half),
+    .top_slot      (issue_top_slot),
+    .column_select (issue_column),
+    .x_half        (issue_x_half),
+    .y_half        (issue_y_half),
     .prediction    (prediction)
   );
 
@@ -523,7 +557,7 @@ module refine (
   logic                   stage5_valid;
   logic [3:0]             stage3_position;
   logic [3:0]             stage4_position;
-  logic [3:0]             stage5_position;
+  logic [8:0]             stage5_select;
 
   refine_sad_tree u_sad_tree (
     .clk         (clk),
@@ -538,31 +572,32 @@ module refine (
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
       stage5_valid <= 1'b0;
+      stage5_select <= '0;
     end else begin
       stage3_valid <= stage2_valid && current_used;
       stage4_valid <= stage3_valid;
       stage5_valid <= stage4_valid;
+      for (int p = 0; p < 9; p++) begin
+        stage5_select[p] <= stage4_valid && (stage4_position == 4'(p));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     stage3_position <= stage2_position;
     stage4_position <= stage3_position;
-    stage5_position <= stage4_position;
   end
 
   // ACCUMULATORS
+  // Every position has its own adder, so no position multiplexer sits in front of the sum.
   logic [8:0][15:0]       accumulator;
-  logic [15:0]            accumulated;
-
-  assign accumulated = accumulator[stage5_position] + {5'd0, segment_sad};
 
   for (genvar p = 0; p < 9; p++) begin : g_accumulator
     always_ff @(posedge clk) begin
-      if (pass_start) begin
+      if (accumulator_clear) begin
         accumulator[p] <= '0;
-      end else if (stage5_valid && (stage5_position == 4'(p))) begin
-        accumulator[p] <= accumulated;
+      end else if (stage5_select[p]) begin
+        accumulator[p] <= accumulator[p] + {5'd0, segment_sad};
       end
     end
   end
@@ -626,25 +661,39 @@ module refine (
   // The half-pel scan starts with the integer winner, whose SAD came from the integer pass.
   logic [3:0]             scan_index;
   logic [3:0]             scan_position;
+  logic                   scan_integer;
   logic [15:0]            scan_sad;
   logic                   scan_candidate;
   logic                   best_valid;
   logic [3:0]             best_position;
   logic [15:0]            best_sad;
 
-  always_comb begin
-    if (pass_kind == KIND_HALF) begin
-      if (scan_index == 4'd0) begin
-        scan_position = 4'd4;
-      end else if (scan_index <= 4'd4) begin
-        scan_position = scan_index - 4'd1;
-      end else begin
-        scan_position = scan_index;
-      end
+  function automatic logic [3:0] scan_order(input logic half, input logic [3:0] index);
+    if (half && (index == 4'd0)) begin
+      scan_order = 4'd4;
+    end else if (half && (index <= 4'd4)) begin
+      scan_order = index - 4'd1;
     end else begin
-      scan_position = scan_index;
+      scan_order = index;
     end
-    if ((pass_kind == KIND_HALF) && (scan_index == 4'd0)) begin
+  endfunction
+
+  // The position of each scan step is registered with its index
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_position <= '0;
+      scan_integer <= 1'b0;
+    end else if (state == PASS_DRAIN) begin
+      scan_position <= scan_order(pass_kind == KIND_HALF, 4'd0);
+      scan_integer <= (pass_kind == KIND_HALF);
+    end else if (state == SCAN) begin
+      scan_position <= scan_order(pass_kind == KIND_HALF, scan_index + 4'd1);
+      scan_integer <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (scan_integer) begin
       scan_sad = integer_sad;
       scan_candidate = 1'b1;
     end else begin

@@ -178,10 +178,10 @@ module refine_chroma (
   logic            row_last;
   logic            row_advance;
   logic            beat_accepted;
+  logic            direction_turned;
 
   assign beat_direction = beat_job[1];
   assign beat_plane = beat_job[0];
-  assign offset = direction_offset[beat_direction];
   assign x_half = direction_x_half[beat_direction];
   assign y_half = direction_y_half[beat_direction];
   assign job_active = (beat_job < job_count);
@@ -191,7 +191,7 @@ module refine_chroma (
   assign row_has_output = y_half ? (beat_row != 5'd0) : (beat_row != 5'd16);
   assign output_row = y_half ? 4'(beat_row - 5'd1) : beat_row[3:0];
   assign row_last = (beat_row == direction_last_row[beat_direction]);
-  assign chroma_ready = (state == ACCEPT) && job_allowed;
+  assign chroma_ready = (state == ACCEPT) && job_allowed && !direction_turned;
   assign beat_accepted = chroma_valid && chroma_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,7 +250,21 @@ module refine_chroma (
   end
 
   // ALIGNED TAPS
+  // The aligner offset is a registered copy, so that its wide select starts at a
+  // flop. It lags by a cycle, so no beat is taken in the cycle after the jobs
+  // turn from forward to backward. A direction register is written at least two
+  // cycles before its first request, so that write needs no such gap.
   logic [7:0][7:0] rotated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+      direction_turned <= 1'b0;
+    end else begin
+      offset <= direction_offset[beat_direction];
+      direction_turned <= !start && row_advance && row_last && (beat_job[1:0] == 2'd1);
+    end
+  end
 
   assign row_advance = ((state == ROW_DONE) && (!row_has_output || job_drop)) || (state == WRITE_SECOND);
 
@@ -276,7 +290,11 @@ module refine_chroma (
   end
 
   // WORD FORMING
+  // The forming flags are registered copies of the job's flags. A job changes at
+  // least two cycles before its first word is formed, so the copies are never stale.
   logic            form_second;
+  logic            form_x_half;
+  logic            form_y_half;
   logic [3:0][7:0] top_left;
   logic [3:0][7:0] top_right;
   logic [3:0][7:0] bottom_left;
@@ -286,19 +304,29 @@ module refine_chroma (
   logic [3:0][7:0] formed;
   logic [3:0][7:0] averaged;
 
-  assign form_second = (state == WRITE_FIRST);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      form_second <= 1'b0;
+      form_x_half <= 1'b0;
+      form_y_half <= 1'b0;
+    end else begin
+      form_second <= !start && ((state == FORM_FIRST) || (state == WAIT_DATA));
+      form_x_half <= x_half;
+      form_y_half <= y_half;
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      top_left[l] = y_half ? previous_taps[4 * int'(form_second) + l] : current_taps[4 * int'(form_second) + l];
-      top_right[l] = y_half ? previous_taps[4 * int'(form_second) + l + 1] : current_taps[4 * int'(form_second) + l + 1];
+      top_left[l] = form_y_half ? previous_taps[4 * int'(form_second) + l] : current_taps[4 * int'(form_second) + l];
+      top_right[l] = form_y_half ? previous_taps[4 * int'(form_second) + l + 1] : current_taps[4 * int'(form_second) + l + 1];
       bottom_left[l] = current_taps[4 * int'(form_second) + l];
       bottom_right[l] = current_taps[4 * int'(form_second) + l + 1];
-      if (!x_half) begin
+      if (!form_x_half) begin
         top_right[l] = top_left[l];
         bottom_right[l] = bottom_left[l];
       end
-      if (!y_half) begin
+      if (!form_y_half) begin
         bottom_left[l] = top_left[l];
         bottom_right[l] = top_right[l];
       end

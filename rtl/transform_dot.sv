@@ -1,4 +1,4 @@
-// Four lanes of fixed-constant products and their sum, over two pipeline stages.
+// Four lanes of fixed-constant products summed to carry-save form, over two pipeline stages.
 module transform_dot #(
   parameter int              DATA_WIDTH = 16,
   parameter int              SUM_WIDTH = 34,
@@ -10,7 +10,8 @@ module transform_dot #(
   input  logic [4*DATA_WIDTH-1:0]     operands,
   input  logic [3:0]                  negate,
   input  logic [SUM_WIDTH-1:0]        rounding,
-  output logic signed [SUM_WIDTH-1:0] sum
+  output logic [SUM_WIDTH-1:0]        partial_sum,
+  output logic [SUM_WIDTH-1:0]        partial_carry
 );
 
   // Row r of a lane adds the r-th non-adjacent-form term of the even or odd constant,
@@ -143,8 +144,23 @@ module transform_dot #(
   endfunction
 
   logic [SUM_WIDTH-1:0] term_rows [ROWS];
-  logic [SUM_WIDTH-1:0] saved_sum;
-  logic [SUM_WIDTH-1:0] saved_carry;
+
+  // OPERAND REGISTERS
+  // The caller selects operands from a step counter, so they are registered here
+  // before the term rows. The odd flag is kept once per lane to split its fanout.
+  logic [4*DATA_WIDTH-1:0] held_operands;
+  logic [3:0]              held_negate;
+  (* keep *) logic [3:0]   held_odd;
+  logic [SUM_WIDTH-1:0]    held_rounding;
+
+  always_ff @(posedge clk) begin
+    held_operands <= operands;
+    held_negate <= negate;
+    held_rounding <= rounding;
+    for (int lane = 0; lane < 4; lane++) begin
+      held_odd[lane] <= odd;
+    end
+  end
 
   // TERM ROWS
   function automatic logic [SUM_WIDTH-1:0] term_row(input logic [DATA_WIDTH-1:0] operand, input logic present,
@@ -167,8 +183,10 @@ module transform_dot #(
     localparam int BASE = lane_base(lane);
 
     logic [DATA_WIDTH-1:0] operand;
+    logic                  odd_lane;
 
-    assign operand = operands[lane*DATA_WIDTH +: DATA_WIDTH];
+    assign operand = held_operands[lane*DATA_WIDTH +: DATA_WIDTH];
+    assign odd_lane = held_odd[lane];
 
     for (genvar row = 0; row < LANE_ROWS; row++) begin : g_row
       localparam bit EVEN_PRESENT = row < term_count(EVEN_CONSTANT);
@@ -181,25 +199,25 @@ module transform_dot #(
       logic                 inverted;
       logic [SUM_WIDTH-1:0] correction;
 
-      assign inverted = negate[lane] ^ (odd ? ODD_NEGATIVE : EVEN_NEGATIVE);
-      assign term_rows[BASE + row] = odd ? term_row(operand, ODD_PRESENT, inverted, ODD_SHIFT)
-                                         : term_row(operand, EVEN_PRESENT, inverted, EVEN_SHIFT);
+      assign inverted = held_negate[lane] ^ (odd_lane ? ODD_NEGATIVE : EVEN_NEGATIVE);
+      assign term_rows[BASE + row] = odd_lane ? term_row(operand, ODD_PRESENT, inverted, ODD_SHIFT)
+                                              : term_row(operand, EVEN_PRESENT, inverted, EVEN_SHIFT);
 
       if (row == 0) begin : g_first
-        assign correction = odd ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
-                                : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT);
+        assign correction = odd_lane ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
+                                     : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT);
       end else begin : g_next
         assign correction = g_row[row-1].correction
-                          | (odd ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
-                                 : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT));
+                          | (odd_lane ? (SUM_WIDTH'(ODD_PRESENT && inverted) << ODD_SHIFT)
+                                      : (SUM_WIDTH'(EVEN_PRESENT && inverted) << EVEN_SHIFT));
       end
     end
 
     assign term_rows[lane_base(4) + lane] = g_row[LANE_ROWS-1].correction;
   end
 
-  assign term_rows[ROWS-2] = rounding;
-  assign term_rows[ROWS-1] = odd ? ODD_OFFSET : EVEN_OFFSET;
+  assign term_rows[ROWS-2] = held_rounding;
+  assign term_rows[ROWS-1] = held_odd[0] ? ODD_OFFSET : EVEN_OFFSET;
 
   // CARRY-SAVE REDUCTION
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
@@ -235,13 +253,8 @@ module transform_dot #(
   end
 
   always_ff @(posedge clk) begin
-    saved_sum <= g_level[LEVELS-1].outputs[0];
-    saved_carry <= g_level[LEVELS-1].outputs[1];
-  end
-
-  // SUM
-  always_ff @(posedge clk) begin
-    sum <= saved_sum + saved_carry;
+    partial_sum <= g_level[LEVELS-1].outputs[0];
+    partial_carry <= g_level[LEVELS-1].outputs[1];
   end
 
 endmodule

@@ -164,7 +164,8 @@ Pipeline
    * - stage
      - registered
    * - 0
-     - ring slot, column offset and half-pel flags of the issued position
+     - one-hot ring slot and column selects and half-pel flags of the issued
+       position
    * - 1
      - two rows of 9 taps
    * - 2
@@ -173,9 +174,16 @@ Pipeline
      - eight absolute differences (choice of prediction and current row
        segment in front of it)
    * - 4
-     - two sums of four
+     - two sums of four, and the one-hot position select
    * - 5
      - segment SAD, added into the accumulator of its position
+
+The stage 0 selects are held in three copies, one for each group of three
+taps, and stage 1 holds one copy of the half-pel flags per lane. This keeps
+the fanout of each select low after placement. Every position has its own
+accumulator adder, so no position multiplexer sits in front of the sum. The
+pass start pulse is registered from the cycle before, and the row fetch and
+the accumulators have their own copies of it.
 
 After a search pass the scan takes one position a cycle. The integer scan
 runs positions 0 to 8 and keeps the first smallest valid SAD. The half-pel
@@ -261,6 +269,8 @@ of the luma vector keeps it inside the picture, so it needs no clipping.
 The beats of a row are aligned into 9 taps as they arrive. When the row is
 complete, refine forms the two PRED words of the output row from that row
 and the previous one, one word a cycle. Forward chroma is written directly.
+The aligner offset is a registered copy of the job's offset, so
+``chroma_ready`` stays low for one cycle after the forward jobs end.
 Backward chroma waits, with ``chroma_ready`` low, until the mode is known.
 In forward mode it is accepted and dropped. In backward mode it is written
 over the forward chroma. In interpolated mode each output row is read and
@@ -355,7 +365,8 @@ It also checks that CUR reads stay in the luma of ``cur_slot``, that PRED
 accesses stay in ``pred_slot``, and the ``busy`` and ``done`` timing.
 
 Not checked at unit level: the top-level pipeline with the real
-``window_fill`` arbiter, and timing after placement. A yosys and ABC run on
-the slow library gives about 9,900 cells (1,870 flip-flops, 0.185 mm2 before
-scan and buffering). A pre-placement timing check with OpenROAD buffering
-meets 8.474 ns with about 1 ns of slack. Both are estimates.
+``window_fill`` arbiter, and timing after placement. A yosys and ABC run with
+the flow's settings on the slow library gives about 14,800 cells (1,920
+flip-flops, 0.208 mm2 before scan and placement buffering). In the last
+placement run with repair, the tightest refine path at the slow corner was
+chroma word forming, with about 0 ns of slack. Both are estimates.

@@ -188,8 +188,25 @@ non-adjacent form, and row r of a lane adds the r-th term of the constant
 of the step, so the forward engines have 18 rows of terms and the
 inverse engine 22, against 24 and 28 radix-4 Booth rows with variable
 constants. A negative term enters as the inverted operand with a one in a
-correction row. The rows are reduced to carry-save form in one pipeline
-stage and added in the next (``transform_dot``).
+correction row. ``transform_dot`` registers the selected operands, then
+reduces the rows to carry-save form in the next pipeline stage. The
+forward engines add the two rows in a third stage. The inverse engine
+keeps the even sum in carry-save form, forms E + O and E - O from four
+rows each, and adds them in two halves over two stages, so no stage holds
+a carry chain of the full 34 bits. A pair leaves the inverse engine four
+cycles after its even step issues.
+
+The row pass of the DCT registers the residual butterfly of a complete
+row before the engine takes it, and the column collector registers each
+sample from TRA before it joins the butterfly. Both registers add one
+cycle of latency and no loss of throughput.
+
+The quantizer and the inverse quantizer multiply in the same way. The
+rows of a product are summed in a tree of full adders, and only the carry
+out of the bits below the shift is resolved in that stage (the low 12 bits
+of a R and of t D, the low 5 bits of the inverse product). The upper bits
+are added in the next stage. The intra offset enters the first product at
+bit 12, because ((a R) >> 12) + 6 qs equals (a R + 6 qs 2^12) >> 12.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +276,8 @@ stops the chain one buffer at a time, without losing a value.
      - output buffer
      - entry condition
    * - ``dct``
-     - 4 coefficients
-     - a column step issues when buffer count + steps in flight < 4
+     - 5 coefficients
+     - a column step issues when buffer count + steps in flight < 5
    * - ``quantizer``
      - 5 level pairs, 8 level-weight pairs
      - a coefficient enters when both buffers hold it and the 6 in flight
@@ -444,10 +461,10 @@ stalls of ``level_ready``, ``recon_ready`` and CUR port A). Cycles from
      - cycles
      - budget
    * - I or P, with reconstruction
-     - 1,158 to 1,160
+     - 1,164 to 1,166
      - 1,200
    * - B, levels only
-     - 610
+     - 614
      - 1,200
 
 Two paths are not reached from the chain and stay unchecked: the TRB
