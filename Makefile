@@ -127,7 +127,7 @@ check-floorplan-fails: $(BUILD)/4_gpl.odb
 ci-flow: setup check-setup-fails $(BUILD)/ci_checks.txt check-floorplan check-floorplan-fails
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_gpl.odb
 

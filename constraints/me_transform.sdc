@@ -140,3 +140,15 @@ set_false_path -hold -from $fill_entries -to [get_clocks core_clk]
 set core_entries [get_cells -hierarchical {u_fs_interface.u_request_fifo.g_entry* u_fs_interface.u_recon_fifo.g_entry*}]
 set_max_delay 8.0 -ignore_clock_latency -from $core_entries -to [get_clocks fs_clk]
 set_false_path -hold -from $core_entries -to [get_clocks fs_clk]
+
+# SCAN CHAIN BETWEEN THE CLOCKS
+# The one chain link that changes clock passes a lockup latch on fs_clk into a
+# core_clk flop. It carries data only in shift, where both clocks are one
+# tester clock. In functional mode it is bounded like any other crossing.
+if {$sdc_mode eq "func" && $sdc_hold_test_inputs} {
+  set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockup_outputs]} {
+    set_max_delay 8.0 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
+  }
+}

@@ -26,7 +26,7 @@ names the test or run that covers the finding, and its result so far.
        a synchronized flag that flushes the core FIFO halves. The
        sequencer abandons the picture in flight.
      - bench runs ``core_reset`` and ``fs_reset``, each in mid-strip with
-       a transfer in the first cycle after release
+       a transfer in the first cycle after release; both pass
    * - R2
      - The output unit's gate closes with ``coef_valid`` high and
        ``coef_ready`` low; when ready rises, the VLC takes the same word
@@ -38,7 +38,7 @@ names the test or run that covers the finding, and its result so far.
        can close on a pending handshake. A gate closes only when its
        unit's pending work is done. fs gates use fs state only.
      - bench run ``backpressure``, with ``coef_ready`` low across the end
-       of a picture and into idle
+       of a picture and into idle; passes
    * - R3
      - A coarse vector at -32 or +-12 makes the refine read column X - 33
        (the strip being written) or rows outside the stored window, so
@@ -47,7 +47,7 @@ names the test or run that covers the finding, and its result so far.
      - Every coarse or refine position whose pixels, taps included, leave
        the picture or the window is skipped, in the model too.
      - bench run ``edges``, with content that puts the coarse winner on
-       each corner of the grid
+       each corner of the grid; passes
    * - R4
      - With one fetch per strip, the WIN ring frees a strip only when the
        refine ends, and DEC is fed from the same beats, so a strip and a
@@ -56,7 +56,7 @@ names the test or run that covers the finding, and its result so far.
      - Each strip is fetched twice, once decimated into DEC during
        coarse(k) and once at full resolution into WIN during refine(k).
      - bench run ``workload`` with the bench frame store at its stated
-       latency (figure ``bench_mb_cycles``)
+       latency; ``bench_mb_cycles`` is 2,287 against 2,800
    * - R5
      - The residual formed by refine in one slot is used by the transform
        in the next, but 4,608 bits a macroblock have no memory to hold
@@ -64,8 +64,7 @@ names the test or run that covers the finding, and its result so far.
      - high
      - The residual subtractor runs at the head of the transform stage
        from CUR slot k and PRED slot k. CUR has four slots.
-     - bench run ``workload``, and the memory conflicts of the interface
-       document in ``backpressure``
+     - bench runs ``workload`` and ``backpressure``; both pass
    * - R6
      - Eight lanes need two CUR words a cycle. A B macroblock then needs
        2,240 CUR reads, which either saturate CUR or overrun the refine
@@ -74,16 +73,17 @@ names the test or run that covers the finding, and its result so far.
      - The refine keeps the current row segment in registers and
        evaluates every position of a step on it, about 320 CUR reads a
        macroblock on one port.
-     - bench run ``workload`` (``bench_mb_cycles``)
+     - bench run ``workload``; the refine takes at most 1,971 cycles a
+       B macroblock in its unit bench
    * - R7
      - With raster packing, a coarse pass spans three candidate rows for
        P = 35, 37, 38 and 39, so a chain that splits once gives wrong
        SADs and the preload overflows.
      - high
      - A pass ends at its second row boundary and the PEs past it idle.
-     - unit runs of ``coarse_array`` against the model at P = 24, 32, 35
-       and 40, outside sign-off, since the bench cannot override
-       parameters
+     - unit runs of ``coarse_array`` against the coarse rule at P = 24,
+       32, 35 and 40, outside sign-off, since the bench cannot override
+       parameters; all pass
    * - R8
      - Core-to-fs Gray pointers bounded by one destination period
        (9.259 ns) step every 8.474 ns, so the fs side can sample a
@@ -91,8 +91,9 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
        of at most 8.0 ns, with ``set_false_path -hold``.
-     - sign-off timing in ``func`` at both corners; the crossing list of
-       the fill unit's specification
+     - the crossing list of the fill unit's specification; the early
+       sign-off run (bounds present and matched) passes; sign-off timing
+       with parasitics not yet run
    * - R9
      - SRAM clocks taken off the tree and clocked early show at least
        0.8 ns of skew against 0.6 ns. The binding hold is DIN at about
@@ -102,14 +103,15 @@ names the test or run that covers the finding, and its result so far.
        figure. About 400 live inputs get 0.5 to 0.75 ns of delay cells,
        budgeted in cells and area.
      - clock skew and insertion script at every corner; sign-off hold at
-       slow and fast
+       slow and fast; not yet run (no clock tree)
    * - R10
      - A north row of WIN0, WIN1 and TRA needs 2,069 um with 40 um
        channels, but a core for 0.60 mm2 of cells is only 2,034 um wide.
      - medium
      - TRA moves to mid-east, stacked with WQM. The north row holds WIN0
        and WIN1 (1,569 um).
-     - CI floorplan check (macros inside the core, channels, orientation)
+     - CI floorplan check (macros inside the core, channels, orientation);
+       passes
    * - R11
      - DEC against the west edge splits the west ports and the
        ``fs_clk`` tree around a block that nothing crosses, a detour of
@@ -117,14 +119,15 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - DEC is set back from the west edge behind a continuous band for
        ``fs_interface``. ``fs_clk`` enters mid-west in that band.
-     - ``fs_clk`` insertion delay and skew from the clock script
+     - ``fs_clk`` insertion delay and skew from the clock script; not yet
+       run (no clock tree)
    * - R12
      - The range [-32, +31.5] was given f_code 2, which covers only
        [-16, +15.5], so a vector such as (+20, 0) could not be coded.
      - medium
      - f_code 3 horizontally and 2 vertically, stated in the interface
        document.
-     - bench run ``edges``, with a vector beyond +16 horizontally
+     - bench run ``edges``, with a vector beyond +16 horizontally; passes
    * - R13
      - The flow platform's don't-use list bans sg13g2_slgcp_1 and
        sg13g2_lgcp_1, so the RTL clock gates would fall outside the cell
@@ -132,7 +135,8 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - The generated clock-cell list, made from the kit, includes
        sg13g2_slgcp_1.
-     - cell-list script on the final netlist
+     - cell-list script; passes on the placed database, final netlist
+       not yet built
 
 Found sound: the macroblock period (2,913 cycles available), memory word
 counts, window geometry, the 14-bit coarse accumulator, macro area

@@ -18,3 +18,33 @@ Each run has its own record beside this file.
      - DRC
      - cell area (um2)
      - record
+   * - 01 first synthesis
+     - 676bcbd
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 869,933 (P = 24, no ABC buffers)
+     - 01_first_synthesis.rst
+   * - 02 first placement
+     - ab6e2ad, flow of 609fede
+     - placement with repair
+     - -0.713
+     - -112.3
+     - -0.588
+     - n/a
+     - n/a
+     - 1,006,520 after scan
+     - 02_first_placement.rst
+   * - 03 placement met
+     - 78f07fd
+     - placement with repair
+     - +0.080 (+0.671 func)
+     - 0
+     - -0.541
+     - n/a
+     - n/a
+     - 1,049,427 after scan
+     - 03_placement_met.rst
