@@ -35,7 +35,8 @@ define content_hash
 endef
 
 .PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
-  check-floorplan check-floorplan-fails cts route final gds views signoff clean FORCE
+  check-floorplan check-floorplan-fails cts global_route route final gds final-image check-clock check-clock-fails \
+  views signoff clean FORCE
 
 setup: $(SETUP)/check.txt
 synth: $(BUILD)/1_synth.v
@@ -43,6 +44,11 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_gpl.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+global_route: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # SETUP
 $(SETUP)/setup.sha: FORCE
@@ -105,6 +111,49 @@ $(BUILD)/5_place.sha: FORCE | $(BUILD)/4_gpl.odb
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 	$(RUN_OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
 
+# CLOCK TREE WITH REPAIR
+$(BUILD)/6_cts.sha: FORCE | $(BUILD)/5_place.odb
+	$(call content_hash,$(BUILD)/5_place.odb flow/cts.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
+	$(RUN_OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl
+
+# GLOBAL ROUTE WITH REPAIR AND ANTENNAS
+$(BUILD)/7_grt.sha: FORCE | $(BUILD)/6_cts.odb
+	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
+	$(RUN_OPENROAD) -log $(BUILD)/7_grt.log flow/global_route.tcl
+
+# DETAILED ROUTE
+$(BUILD)/8_route.sha: FORCE | $(BUILD)/7_grt.odb
+	$(call content_hash,$(BUILD)/7_grt.odb flow/route.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.sha
+	$(RUN_OPENROAD) -log $(BUILD)/8_route.log flow/route.tcl
+
+# FILL AND FINAL DATABASE
+$(BUILD)/6_final.sha: FORCE | $(BUILD)/8_route.odb
+	$(call content_hash,$(BUILD)/8_route.odb flow/final.tcl $(VIEW_INPUTS),$(NUM_THREADS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_final.sha
+	$(RUN_OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
+
+# GDS
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS = $(abspath $(SETUP)/sg13g2_tech.lef) $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+$(BUILD)/6_final.gds.sha: FORCE | $(BUILD)/6_final.def
+	$(call content_hash,$(BUILD)/6_final.def flow/stream_gds.py $(SETUP)/sg13g2_tech.lef,$(PDK_ROOT))
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.gds.sha
+	rm -f $@
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/6_final.def -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(GDS_CELLS)" -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  -rd gds_file=$@ -r flow/stream_gds.py > $(BUILD)/6_final_gds.log 2>&1
+
 # CHECKS
 # The SDC must match every object it names and leave no endpoint unconstrained.
 # STA-1010 only notes that the two asynchronous clocks share no period.
@@ -124,6 +173,21 @@ check-floorplan-fails: $(BUILD)/4_gpl.odb
 	  $(BUILD)/2_floorplan.odb > build/floorplan_broken.txt
 	grep -q 'FAIL u_win1.u_macro is turned to R90' build/floorplan_broken.txt
 
+# The specification limits core_clk skew and insertion delay at every corner, SRAM
+# clock pins included. The routed design is judged on the parasitics that a
+# sign-off run extracted, where they exist. An SRAM clocked from the port must
+# fail the check.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+CLOCK_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_*.spef) $(wildcard $(SIGNOFF_OUT)/parasitics/fast_*.spef)
+
+check-clock: $(BUILD)/6_final.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/clock_report.py $(BUILD)/6_final.odb $(CLOCK_SPEF)
+
+check-clock-fails: $(BUILD)/6_cts.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python tests/cases/clock_bypass.py $(BUILD)/6_cts.odb build/clock_bypass.odb
+	! $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/clock_report.py build/clock_bypass.odb > build/clock_bypass.txt
+	grep -q 'FAIL core_clk skew .* at the fast corner, from u_win0.u_macro/A_CLK' build/clock_bypass.txt
+
 ci-flow: setup check-setup-fails $(BUILD)/ci_checks.txt check-floorplan check-floorplan-fails
 
 ci:
@@ -138,8 +202,14 @@ $(BUILD)/5_place.png: $(BUILD)/5_place.odb scripts/layout_boxes.py scripts/layou
 	$(OPENROAD) -no_init -exit -python scripts/layout_boxes.py $(BUILD)/5_place.odb $(BUILD)/5_place.boxes
 	klayout -zz -rd boxes_file=$(BUILD)/5_place.boxes -rd image_file=$@ -r scripts/layout_image.py
 
+final-image: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds scripts/layout_image.py
+	klayout -zz -rd gds_file=$< -rd layer_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  -rd image_file=$@ -r scripts/layout_image.py
+
 # LATER STAGES
-cts route final gds views signoff:
+views signoff:
 	@echo "$@ is not written yet" && false
 
 clean:

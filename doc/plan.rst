@@ -252,8 +252,12 @@ Floorplan
 
 The die is 3:2, wide east-west. The core is sized so that the standard-cell
 area after synthesis with scan flops, plus the macro area, is 53% of it.
-With 0.60 to 0.75 mm2 of cells and 0.862 mm2 of macros, the core is 2,030
-to 2,140 um wide and 1,350 to 1,430 um high.
+The plan expected 0.60 to 0.75 mm2 of cells, which with 0.862 mm2 of
+macros gives a core 2,030 to 2,140 um wide. The RTL came to 1.049 mm2 of
+cells with scan flops (runs 01 and 03), so the floorplan script sizes the
+core at 2,333.76 x 1,546.02 um inside a die of 2,364.48 x 1,576.26 um
+(3.727 mm2), with a margin of 32 sites and 4 rows on each side. Both macro
+rows keep their 40 um channels at this width.
 
 Data flows west to east, and the reconstruction returns west. The macros
 keep to the edges, because over a macro only Metal5 runs, east-west.

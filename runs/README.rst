@@ -48,3 +48,13 @@ Each run has its own record beside this file.
      - n/a
      - 1,049,427 after scan
      - 03_placement_met.rst
+   * - 04 first route
+     - cfaf1ea with the routing stages
+     - GDS
+     - +0.427 extracted (flow constraints)
+     - 0
+     - -0.122 extracted
+     - 0
+     - 0
+     - 2,169,174 with SRAMs
+     - 04_first_route.rst

@@ -1,0 +1,65 @@
+source flow/read_views.tcl
+read_db $::env(RESULTS)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(SETUP_DIR)/layer_rc.tcl
+set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "\n"]
+
+# ROUTING LAYERS
+# Metal2 is held back most, because crowding it is what slows the detailed
+# router on this kit. The overflow that remains sits at the west mouth of the
+# channel where the pin edges of the transpose and weighting-matrix SRAMs face
+# each other: 55 at 0.65 and 0.50 on Metal2 and Metal3, and 5 at 0.50 and
+# 0.35 with 0.15 on Metal5, all on horizontal edges.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# TIMING REPAIR
+# A hold margin of 0.05 ns here left SRAM address pins 0.08 ns short at the
+# fast corner after extraction, so the margin is 0.15 ns.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.15 -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas
+estimate_parasitics -global_routing
+
+# REPORTS
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_clock_latency -clocks {core_clk fs_clk} -scenes slow -digits 3
+report_clock_latency -clocks {core_clk fs_clk} -scenes fast -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 -scenes slow
+report_checks -path_delay min -fields {slew cap fanout} -digits 3 -scenes slow
+report_checks -path_delay min -fields {slew cap fanout} -digits 3 -scenes fast
+
+global_connect
+write_guides $::env(RESULTS)/7_grt.guide
+write_db $::env(RESULTS)/7_grt.odb
