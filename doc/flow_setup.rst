@@ -1,0 +1,358 @@
+Flow set-up on IHP SG13G2
+=========================
+
+me_transform is placed and routed by our OpenROAD stages (``flow/*.tcl``)
+on IHP SG13G2. Whatever those stages take from the kit beyond the cell and
+SRAM views is generated into ``build/setup`` by the scripts in
+``flow/setup`` when the build starts (``make setup``), from the installed
+PDK. Nothing of the kit is kept in the repository. The next blocks on this
+kit take the same set-up, the same two correlation checks and the stage
+margins below.
+
+Generated set-up
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - generator
+     - taken from the kit
+     - change against the kit
+   * - ``sg13g2_tech.lef``
+     - ``make_tech.py``
+     - the standard-cell technology LEF
+     - none, a copy
+   * - ``tracks.tcl``
+     - ``make_tech.py``
+     - LibreLane's ``tracks.info``
+     - tracks on Metal1 to Metal5 and TopMetal1 only
+   * - ``dont_use.txt``
+     - ``make_cell_lists.py``
+     - LibreLane's synthesis and place-and-route exclude lists
+     - adds tri-state cells, latches, fill, decap and antenna cells
+   * - ``clock_cells.txt``
+     - ``make_cell_lists.py``
+     - cell names
+     - ``buf_2`` to ``buf_16`` and ``inv_2`` to ``inv_16`` for the tree,
+       ``slgcp_1`` and ``dllrq_1``
+   * - ``logic_cells.txt``
+     - ``make_cell_lists.py``
+     - the cell LEF
+     - every cell not in ``dont_use.txt``
+   * - ``layer_rc.tcl``
+     - ``make_layer_rc.py``
+     - the OpenRCX rules ``IHP_rcx_patterns.rules``
+     - per-layer resistance and capacitance for the estimates
+
+The set-up may only remove cells or tighten rules. ``check_setup.py``
+(``make check-setup``) fails when ``dont_use.txt`` frees a cell that the
+kit excludes, when a list names a cell the kit does not have, when a
+width, pitch, spacing or area rule of our LEF is below the kit's, or when a
+track pitch is below the kit's. ``make check-setup-fails`` runs it on a
+loosened set-up (``tests/cases/setup_loosened``) and expects both faults.
+
+The clock gate ``sg13g2_slgcp_1`` is on the kit's exclude lists, and the
+lockup latch ``sg13g2_dllrq_1`` is banned with the other latches. Both
+stay in ``dont_use.txt``, so synthesis and repair never pick them. They
+enter the block only as instances, the gate through ``clock_gate`` and the
+latch through scan stitching, which is why they appear in
+``clock_cells.txt``.
+
+Layer RC
+--------
+
+For each signal layer, ``make_layer_rc.py`` reads the width and pitch from
+the technology LEF and the capacitance table of that layer between its
+neighbours (``OVER n-1 UNDER n+1``) from the OpenRCX rules. The
+capacitance per micron is twice the per-side value (coupling plus fringe),
+taken half at minimum spacing and half at one track further out, that is
+with half of the neighbour tracks occupied. The resistance is the rules'
+own (``RESOVER``), and each via takes the LEF's cut resistance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - capacitance (fF/um)
+     - resistance (ohm/um)
+   * - Metal1
+     - 0.179
+     - 0.688
+   * - Metal2
+     - 0.207
+     - 0.440
+   * - Metal3
+     - 0.224
+     - 0.440
+   * - Metal4
+     - 0.208
+     - 0.440
+   * - Metal5
+     - 0.210
+     - 0.440
+   * - Via1 to Via4
+     - 
+     - 20 ohm a cut
+
+Placement and clock-tree estimates use the average of Metal2 to Metal5 for
+signals and of Metal3 to Metal5 for clocks (``set_wire_rc``). After global
+routing, every segment takes its own layer's values.
+
+Correlation with OpenRCX
+------------------------
+
+``scripts/rc_correlation.py`` holds the estimates to OpenRCX, with the
+kit's rules as they are, on one routed database and its global route. It
+fails on either of two targets:
+
+- per layer, the capacitance of every routed net (signal and clock) as the
+  flow estimates it must lie within 5% of OpenRCX. Layers with less than
+  2% of the extracted total are shown but not judged.
+- the 1,000 worst setup endpoints after global routing, at the slow corner
+  with the global-route estimate, must each lie within 150 ps of their
+  slack after OpenRCX extraction of the routed database.
+
+The estimate of a layer is the routed length on that layer (centre lines
+between the wire's points, as the detailed router counts them) times the
+layer's capacitance in ``layer_rc.tcl``. For the extracted side, OpenRCX
+runs once with no merging of segments (``-max_res 0 -no_merge_via_res``),
+so every resistor stands on one wire shape and its ground and coupling
+capacitance belong to that shape's layer. The split takes OpenRCX's own
+capacitance of each segment, so it needs no assumption about how a net's
+capacitance divides over its layers. Coupling between wires on two layers
+counts on each net's own layer, as it does in the per-layer estimate. OpenRCX
+gives the vias no capacitance.
+
+Both slack lists come from ``scripts/endpoint_slack.tcl``, which times one
+database in its own session at the slow corner only, with the functional
+constraints (``constraints/me_transform_func.sdc``) that sign-off reads.
+
+The figures below come from the first full route of me_transform, flow at
+commit 0e198dc. Its databases (``build/me_transform/7_grt.odb`` and
+``6_final.odb``) were copied to ``build/rc_check/snapshot`` before the
+build moved on, and the report is ``build/rc_check/snapshot/rc_correlation.rpt``.
+The check fails on both targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - routed length (mm)
+     - layer RC (fF/um)
+     - estimate (pF)
+     - OpenRCX (pF)
+     - OpenRCX (fF/um)
+     - share
+     - estimate against OpenRCX
+   * - Metal2
+     - 1,299.6
+     - 0.207
+     - 268.7
+     - 192.4
+     - 0.148
+     - 32.9%
+     - +39.7%
+   * - Metal3
+     - 1,795.7
+     - 0.224
+     - 402.2
+     - 301.7
+     - 0.168
+     - 51.6%
+     - +33.3%
+   * - Metal4
+     - 331.3
+     - 0.208
+     - 68.8
+     - 41.1
+     - 0.124
+     - 7.0%
+     - +67.6%
+   * - Metal5
+     - 300.4
+     - 0.210
+     - 63.1
+     - 49.2
+     - 0.164
+     - 8.4%
+     - +28.3%
+   * - all
+     - 3,726.9
+     - 
+     - 802.8
+     - 584.3
+     - 
+     - 
+     - +37.4%
+
+Metal1 carries no routed wire, because every pin is reached by a via. The
+routed lengths are those the detailed router reports. A default
+extraction, with merged segments, gives the same 584.3 pF.
+
+After global routing the worst setup slack in the functional constraints is
++0.033 ns, and after extraction it is +0.412 ns. Over the 1,000 worst
+endpoints, extracted slack minus estimated slack runs from -600 ps to
++1,606 ps, with a median of +957 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted minus estimated (ps)
+     - endpoints
+   * - below -150
+     - 64
+   * - -150 to -50
+     - 68
+   * - -50 to 0
+     - 89
+   * - 0 to +50
+     - 59
+   * - +50 to +150
+     - 8
+   * - above +150
+     - 712
+
+There are three causes:
+
+- The layer RC is 28% to 68% above OpenRCX on every layer. It assumes half
+  of the neighbour tracks occupied and full planes above and below. Metal4
+  averages 0.124 fF/um, less than the rules give an isolated wire between
+  full planes (0.152 fF/um), so much of it has no plane on one side.
+- Global routing counts 4,919,544 um of wire against 3,726,939 um routed,
+  32% more, and the estimate builds its networks on those longer routes.
+- The 64 endpoints below -150 ps are the coarse array's ``a_data`` and
+  ``b_data`` registers, which take the read data of the decimated-window
+  SRAM (``u_dec``). On ``a_data[13]`` extraction takes 0.95 ns off the
+  capture clock and only 0.38 ns off the SRAM's clock, so the skew moves
+  by 0.58 ns against the path.
+
+Two trials, outside the flow, show how far the layer values alone can go.
+With each layer's capacitance set to its OpenRCX average above, the layer
+check passes by construction, but 634 of the 1,000 endpoints still differ
+by more than 150 ps (median +205 ps). With the global-route resistance and
+capacitance also scaled by the routed-to-global length ratio (0.758), the
+median comes to -5 ps and the range to -468 ps and +229 ps, but 184
+endpoints remain beyond 150 ps (151 below, 33 above). New layer values
+alone will therefore not meet the slack target.
+
+Stage margins
+-------------
+
+A stage's margin is the setup slack an endpoint must show at that stage,
+with that stage's parasitics, to be sure of passing after extraction.
+``scripts/stage_margins.py`` times every setup endpoint at the slow corner
+on each stage database and on the final one, all with the functional
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database
+     - parasitics
+     - clocks
+   * - placement
+     - ``5_place.odb``
+     - placement estimate
+     - ideal
+   * - clock tree
+     - ``6_cts.odb``
+     - placement estimate
+     - propagated
+   * - global route
+     - ``7_grt.odb``
+     - global-route estimate
+     - propagated
+   * - detailed route
+     - ``8_route.odb``
+     - OpenRCX, kit rules
+     - propagated
+   * - final
+     - ``6_final.odb``
+     - OpenRCX, capacitance times 1.12
+     - propagated
+
+The final slack is taken as sign-off times it, with every extracted
+capacitance raised by 12% at the slow corner (max RC). The optimism of an
+endpoint at a stage is its stage slack minus its final slack. A stage's
+margin is the largest optimism over every endpoint the two databases share,
+plus a guard of 50 ps, rounded up to 10 ps. The guard covers the spread
+between runs of the same flow, which one basis run cannot show.
+
+The script then checks the rule with the margins in
+``doc/stage_margins.csv``: no endpoint whose stage slack met its stage's
+margin may fail at the final database. It also fails when a margin in the
+table is below the one this run derives, or when a stage database is
+missing. The table is the script's own output (``stage_margins.csv`` in
+its work folder) from the basis run, copied here.
+
+The basis run is the same first full route of me_transform, with
+``5_place``, ``6_cts``, ``7_grt``, ``8_route`` and ``6_final`` from that
+snapshot. It times 22,047 constrained setup endpoints. Placement and clock
+tree share 22,043 of them, because four antenna diodes added by global
+routing are endpoints too.
+
+.. csv-table:: Stage margins, first full route of me_transform
+   :file: stage_margins.csv
+   :header-rows: 1
+
+``optimism_ns`` is over every shared endpoint, and ``worst_optimism_ns``
+over the 1,000 worst endpoints of the final database. The margin is taken
+from the first.
+
+At the final database the worst setup slack is +0.427 ns and no endpoint
+fails, so on this run the rule cannot be broken whatever the margins. What
+the table records is how optimistic each stage was:
+
+- placement, with ideal clocks, is up to 4.06 ns optimistic at the
+  enables of the clock gates (``u_gate_coarse_array``), whose check moves
+  once the tree has its real latencies. Among the final's 1,000 worst
+  endpoints it is still 2.86 ns.
+- the clock-tree stage is up to 1.61 ns optimistic at SRAM address pins.
+  ``u_wqm.u_macro/A_ADDR[3]`` has 4.61 ns at the clock tree and 3.01 ns
+  from global routing on, where repair also rebuffers its net.
+- global routing is up to 0.52 ns optimistic at the coarse array's
+  ``a_data`` registers, the clock-skew case described above.
+- the detailed route, extracted with the kit's rules as they are, is up
+  to 0.37 ns optimistic against sign-off's raised capacitance, at the
+  enable of the fill FIFO's read clock gate.
+
+Running the checks
+------------------
+
+Both checks take the stage settings of the Makefile (``DESIGN``,
+``RESULTS``, ``SETUP_DIR``, ``MACROS``) and write their report and work
+files beside the report:
+
+::
+
+  openroad -no_init -exit -python scripts/rc_correlation.py
+  python3 scripts/stage_margins.py
+
+``GRT_ODB``, ``ROUTED_ODB``, ``LAYER_RC`` and ``REPORT`` override the
+defaults of the first, and ``PLACE_ODB``, ``CTS_ODB``, ``GRT_ODB``,
+``ROUTE_ODB``, ``FINAL_ODB``, ``MARGINS`` and ``REPORT`` those of the
+second. On me_transform each takes about 2.5 minutes with one thread a
+session, the correlation in three sessions and the margins in four.
+
+Each check has a case that must fail:
+
+- ``tests/cases/layer_rc_scaled.py`` writes a layer RC with one layer's
+  capacitance times 1.2. With Metal3 raised in the first trial layer RC
+  above (each layer at its OpenRCX average), the layer check fails on
+  Metal3 alone (+20.0%).
+- ``tests/cases/margins_tightened.py`` writes the margin table with one
+  stage 300 ps tighter. With the clock-tree margin lowered to 1.36 ns, the
+  check fails on that stage against this run's 1.66 ns. The rule itself is
+  not broken by it, because no endpoint fails at the final database.
+
+Open points
+-----------
+
+- The layer RC and the global-route estimate miss both correlation
+  targets on me_transform. ``make_layer_rc.py`` is unchanged here, because
+  a new layer RC reruns every stage from the floorplan.
+- The margins rest on one run of one block, and no endpoint fails at its
+  final database, so the rule has not yet been tested by a real failure.
+- Hold, the fast corner and the shift mode are not part of either check.
