@@ -225,6 +225,11 @@ reset, and no beat of it after an fs reset or after a core reset has
 crossed. The expected streams switch to the next picture when its PICTURE
 packet is taken, and that picture must then come out whole and exact.
 
+A reset pin that powers up high falls at time zero, so the sinks count a
+fall only after the pin has once been released. The frame store offers
+nothing before its reset, so a random power-up value of its outputs is
+never taken as a transfer.
+
 Figures
 -------
 

@@ -61,9 +61,16 @@ module tb_coef_sink (
 
   assign complete = loaded && picture >= picture_count;
 
-  // Words of the picture in flight are lost with a core reset
+  // Words of the picture in flight are lost with a core reset. A pin that
+  // powers up high falls at time zero, and only a fall after a release counts.
+  logic released = 1'b0;
+
+  always @(posedge core_rst_n) begin
+    released = 1'b1;
+  end
+
   always @(negedge core_rst_n) begin
-    if (loaded && picture < picture_count && abandoned[picture]) begin
+    if (released && loaded && picture < picture_count && abandoned[picture]) begin
       closed = 1'b1;
     end
   end

@@ -127,6 +127,9 @@ module tb_frame_store (
     beat = 0;
     beat_count = 0;
     reset_trigger = 1'b0;
+    req_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_data = '0;
     foreach (last_current_beat[i]) begin
       last_current_beat[i] = -1;
     end

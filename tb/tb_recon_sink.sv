@@ -70,13 +70,28 @@ module tb_recon_sink (
     end
   endtask
 
+  // A pin that powers up high falls at time zero, and only a fall after its
+  // own release counts.
+  logic fs_released = 1'b0;
+  logic core_released = 1'b0;
+
+  always @(posedge fs_rst_n) begin
+    fs_released = 1'b1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_released = 1'b1;
+  end
+
   always @(negedge fs_rst_n) begin
-    close_abandoned();
+    if (fs_released) begin
+      close_abandoned();
+    end
   end
 
   always @(negedge core_rst_n) begin
     repeat (crossing) @(posedge fs_clk);
-    if (!core_rst_n) begin
+    if (core_released && !core_rst_n) begin
       close_abandoned();
     end
   end
