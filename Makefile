@@ -208,8 +208,50 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds scripts/layout_image.py
 	klayout -zz -rd gds_file=$< -rd layer_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  -rd image_file=$@ -r scripts/layout_image.py
 
-# LATER STAGES
-views signoff:
+# OWN CHECKS ON THE FINAL DATABASE
+check-gating: $(BUILD)/6_final.odb
+	$(OPENROAD) -no_init -exit -python scripts/check_gating.py $<
+
+check-gating-fails: $(BUILD)/5_place.odb
+	$(OPENROAD) -no_init -exit -python tests/cases/gating_bypassed.py $< build/gating_bypassed.odb
+	! $(OPENROAD) -no_init -exit -python scripts/check_gating.py build/gating_bypassed.odb
+
+check-cells: $(BUILD)/6_final.odb
+	$(OPENROAD) -no_init -exit -python scripts/check_cell_lists.py $< $(SETUP)
+
+check-cells-fails: $(BUILD)/5_place.odb
+	$(OPENROAD) -no_init -exit -python tests/cases/cell_list_breach.py $< build/cells_breach.odb
+	! $(OPENROAD) -no_init -exit -python scripts/check_cell_lists.py build/cells_breach.odb $(SETUP)
+
+check-scan: $(BUILD)/6_final.odb
+	scripts/scan_flush.sh $<
+
+check-xcheck:
+	tests/xcheck/run.sh
+
+check-xcheck-fails:
+	! tests/xcheck/run.sh +no_reset
+
+check-idle-power: $(BUILD)/6_final.odb
+	scripts/idle_power.sh $<
+
+check-rc: $(BUILD)/6_final.odb $(BUILD)/7_grt.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/rc_correlation.py
+
+check-margins: $(BUILD)/6_final.odb
+	$(STAGE_ENV) $(PYTHON) scripts/stage_margins.py
+
+OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
+  check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-margins
+
+# SIGN-OFF
+# The command runs first, so that the clock check reads its parasitics. Every
+# own check runs even when an earlier one fails, and make fails at the end.
+signoff: $(BUILD)/6_final.gds
+	-signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) -k $(OWN_CHECKS)
+
+views:
 	@echo "$@ is not written yet" && false
 
 clean:
