@@ -19,8 +19,9 @@ for name in ("logic_cells.txt", "clock_cells.txt", "physical_cells.txt"):
 dont_use = setup / "dont_use.txt"
 banned = {line.strip() for line in dont_use.read_text().splitlines() if line.strip()}
 
-# Physical cells are listed apart, and only fill cells may stand in a layout.
-allowed -= {name for name in banned if not name.startswith("sg13g2_fill")}
+# Physical cells are listed apart. Fill cells and antenna diodes may stand in
+# a layout, decap cells may not, because they break Metal1 spacing here.
+allowed -= {name for name in banned if not name.startswith(("sg13g2_fill", "sg13g2_antenna"))}
 allowed.update({"sg13g2_slgcp_1", "sg13g2_dllrq_1"})
 
 # INSTANCES
