@@ -91,9 +91,9 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - Every crossing is bounded by ``set_max_delay -ignore_clock_latency``
        of at most 8.0 ns, with ``set_false_path -hold``.
-     - the crossing list of the fill unit's specification; the early
-       sign-off run (bounds present and matched) passes; sign-off timing
-       with parasitics not yet run
+     - the crossing list of the fill unit's specification; sign-off
+       crossings, constrained and setup in ``func`` at every corner pass on
+       the first route
    * - R9
      - SRAM clocks taken off the tree and clocked early show at least
        0.8 ns of skew against 0.6 ns. The binding hold is DIN at about
@@ -103,7 +103,9 @@ names the test or run that covers the finding, and its result so far.
        figure. About 400 live inputs get 0.5 to 0.75 ns of delay cells,
        budgeted in cells and area.
      - clock skew and insertion script at every corner; sign-off hold at
-       slow and fast; not yet run (no clock tree)
+       slow and fast. First route: skew 0.639 ns at slow (0.345 at fast),
+       and hold misses by 0.079 ns at fast on a PRED address pin; both
+       open
    * - R10
      - A north row of WIN0, WIN1 and TRA needs 2,069 um with 40 um
        channels, but a core for 0.60 mm2 of cells is only 2,034 um wide.
@@ -119,8 +121,8 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - DEC is set back from the west edge behind a continuous band for
        ``fs_interface``. ``fs_clk`` enters mid-west in that band.
-     - ``fs_clk`` insertion delay and skew from the clock script; not yet
-       run (no clock tree)
+     - ``fs_clk`` insertion delay and skew from the clock script; first
+       route: 1.718 ns and 0.182 ns at slow
    * - R12
      - The range [-32, +31.5] was given f_code 2, which covers only
        [-16, +15.5], so a vector such as (+20, 0) could not be coded.
@@ -135,8 +137,7 @@ names the test or run that covers the finding, and its result so far.
      - medium
      - The generated clock-cell list, made from the kit, includes
        sg13g2_slgcp_1.
-     - cell-list script; passes on the placed database, final netlist
-       not yet built
+     - cell-list script; passes on the routed database
 
 Found sound: the macroblock period (2,913 cycles available), memory word
 counts, window geometry, the 14-bit coarse accumulator, macro area

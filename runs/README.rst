@@ -49,7 +49,7 @@ Each run has its own record beside this file.
      - 1,049,427 after scan
      - 03_placement_met.rst
    * - 04 first route
-     - cfaf1ea with the routing stages
+     - 0e198dc (routing stages before two later edits)
      - GDS
      - +0.427 extracted (flow constraints)
      - 0

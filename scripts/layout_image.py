@@ -42,4 +42,5 @@ else:
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(image_file, 1500, 1000)
+width = int(globals().get("image_width", 1500))
+view.save_image(image_file, width, width * 2 // 3)
