@@ -58,3 +58,13 @@ Each run has its own record beside this file.
      - 0
      - 2,169,174 with SRAMs
      - 04_first_route.rst
+   * - 05 first sign-off
+     - layout of run 04, bench of 9726e6a
+     - sign-off
+     - met (setup, all modes and corners)
+     - 0
+     - -0.079 (fast)
+     - 0
+     - running
+     - 2,169,174 with SRAMs
+     - 05_first_signoff.rst
