@@ -49,9 +49,12 @@ Results
        holding registers, coarse array tails, ``dec_b_address[0]``), the
        rest unmatched or undecided; 27 RTL and 47 netlist registers have no
        partner, which points at registers that synthesis merged
-   * - drc, lvs
+   * - lvs
+     - pass
+     - 14 of 14 items; the kit's SRAMs are black boxes
+   * - drc
      - running at this commit
-     - not judged yet
+     - not judged yet (the kit's main and extra rules on 3.7 mm2)
 
 ::
 

@@ -46,8 +46,8 @@ coverage and mutant figures come from the RTL and bench of this commit.
   roots, unbuffered scan ports, hold at the fast corner, the lockup
   latch's clock slew, the RTL-against-netlist check (272 registers not
   proved equal, cause not yet found), and the project's own clock
-  insertion and RC correlation targets. DRC and LVS had not finished at
-  this commit (runs/05). The clock-tree stage now splits the high-fanout
+  insertion and RC correlation targets. LVS passes; DRC had not finished
+  at this commit (runs/05). The clock-tree stage now splits the high-fanout
   roots and the global route repairs hold with a 0.15 ns margin; neither
   change is routed yet.
 - The block is 1.8 times the planned cell count, so the die is 2,364 x
