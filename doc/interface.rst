@@ -116,6 +116,12 @@ Ports
      - fs_clk
      - west
      - eight reconstructed pixels
+   * - ``recon_first``
+     - out
+     - 1
+     - fs_clk
+     - west
+     - high with the first reconstruction beat of a picture
    * - ``scan_in``
      - in
      - 8
@@ -246,6 +252,14 @@ For every macroblock of an I or P picture, the block sends 64 beats on
 row (left half first), then Cb rows 0 to 15, one beat a row, then Cr rows 0
 to 15. B pictures give no reconstruction beats.
 
+``recon_first`` is high with beat 0 of macroblock 0 of each I or P
+picture and low on every other beat. It belongs to the beat like
+``recon_data`` and holds with it until the transfer. The frame store
+places beats by counting from the last ``recon_first``, so a picture cut
+short by a reset (see Resets) never shifts the next one. The beats of a
+cut picture end at an arbitrary beat, and the frame store may keep or
+discard them.
+
 Output words
 ------------
 
@@ -271,6 +285,10 @@ vector word per prediction direction used, and 256 coefficient words.
    * - coefficients
      - 2
      - 29:27 block, 23:12 and 11:0 two quantized levels, signed
+   * - abort
+     - 3
+     - all 0; sent with ``coef_last`` high to close a packet that an fs
+       reset cut (see Resets)
 
 Forward comes before backward in an interpolated macroblock. Blocks come in
 the order Y top-left, Y top-right, Y bottom-left, Y bottom-right, Cb top,
@@ -300,20 +318,38 @@ which the fs side drops without passing them on.
      - All core state is cleared: the picture in flight, the queued
        MACROBLOCK packets, the picture parameters and the coefficient
        output. The weighting matrices in WQM are kept but must be reloaded
-       before they are relied on. The fs side keeps its owed-beat count;
-       ``recon_valid`` falls. A request word already held in the
-       ``req_data`` register stays until the frame store takes it, and its
-       beats are owed like the others. From the start of the reset, the fs
-       side accepts and drops the beats still owed for requests made
-       before it, and passes fill beats on only once the count is zero.
-       The block then waits for a PICTURE packet.
+       before they are relied on. A coefficient packet in flight is cut
+       without ``coef_last``, so the VLC, which works on ``core_clk``, must
+       be reset with ``core_rst_n``.
+       The fs side keeps its owed-beat count. A request word or
+       reconstruction beat already offered on ``req_data`` or
+       ``recon_data`` stays until the frame store takes it, and the
+       request's beats are owed like the others. The requests and beats
+       still inside the FIFOs are dropped, and no word written before the
+       reset is offered after it. From the start of the reset, the fs side
+       accepts and drops the beats still owed for requests made before
+       it. It offers no new request, and passes no fill beat on, until
+       that count is zero, so the first request after the reset is
+       answered with its own beats however late the old beats arrive.
+       The block then waits for a PICTURE packet, whose first
+       reconstruction beat carries ``recon_first``.
    * - ``fs_rst_n`` low
      - The fs side clears its FIFO halves and its owed-beat count. The
        core side sees a synchronized flag, flushes its FIFO halves,
        abandons the picture in flight (its remaining output words and
        reconstruction beats are lost) and waits for a new PICTURE packet.
        Queued MACROBLOCK packets of the abandoned picture are dropped.
-       The frame store must drop the requests it had accepted.
+       A coefficient word already on ``coef_data`` stays until the VLC
+       takes it. If the abandoned picture had a packet open, its header
+       sent and its last word not, the block then sends one abort word
+       with ``coef_last`` high, so the VLC can discard the packet. The
+       flush reaches the FIFO pointers whether or not the units' clock
+       gates are open, so an fs reset while the block is idle leaves no
+       stale request or beat behind. The frame-store controller must be
+       reset together with ``fs_rst_n`` for this block's requests, fill
+       beats and reconstruction count: fill data carries no tag, so a
+       beat of a request accepted before the reset that arrives after it
+       would be taken as the answer to a new request.
 
 Each reset must be held for at least 8 cycles of the slower clock, with
 both clocks running, so that both halves of every FIFO clear. A transfer
