@@ -254,7 +254,8 @@ to 15. B pictures give no reconstruction beats.
 
 ``recon_first`` is high with beat 0 of macroblock 0 of each I or P
 picture and low on every other beat. It belongs to the beat like
-``recon_data`` and holds with it until the transfer. The frame store
+``recon_data``, holds with it until the transfer, and like it means
+nothing while ``recon_valid`` is low. The frame store
 places beats by counting from the last ``recon_first``, so a picture cut
 short by a reset (see Resets) never shifts the next one. The beats of a
 cut picture end at an arbitrary beat, and the frame store may keep or
@@ -324,9 +325,11 @@ which the fs side drops without passing them on.
        The fs side keeps its owed-beat count. A request word or
        reconstruction beat already offered on ``req_data`` or
        ``recon_data`` stays until the frame store takes it, and the
-       request's beats are owed like the others. The requests and beats
-       still inside the FIFOs are dropped, and no word written before the
-       reset is offered after it. From the start of the reset, the fs side
+       request's beats are owed like the others. The fs side sees the
+       reset through a two-stage synchronizer, so in the first three
+       ``fs_clk`` cycles of the reset it may still offer a word written
+       before it. The requests and beats still inside the FIFOs are then
+       dropped, and none of them is offered after the reset ends. From the start of the reset, the fs side
        accepts and drops the beats still owed for requests made before
        it. It offers no new request, and passes no fill beat on, until
        that count is zero, so the first request after the reset is

@@ -354,11 +354,11 @@ def core_reset_case():
 
 def fs_reset_case():
     rng = np.random.default_rng(19)
-    width_mb, height_mb = 3, 2
-    plans = random_plans(rng, 6, [model.FORWARD, model.BACKWARD, model.INTERPOLATED], horizontal=24, vertical=10)
+    width_mb, height_mb = 4, 3
+    plans = random_plans(rng, 12, [model.FORWARD, model.BACKWARD, model.INTERPOLATED], horizontal=24, vertical=10)
     pictures = [
-        PictureSpec(model.PICTURE_B, 3, 2, quantiser_list(rng, 6), abandoned=True),
-        PictureSpec(model.PICTURE_P, 3, 2, quantiser_list(rng, 6)),
+        PictureSpec(model.PICTURE_B, width_mb, height_mb, quantiser_list(rng, 12), abandoned=True),
+        PictureSpec(model.PICTURE_P, width_mb, height_mb, quantiser_list(rng, 12)),
     ]
     return Case("fs_reset", make_frames(rng, width_mb, height_mb, plans), pictures,
                 latency=24, reset_kind=RESET_FS, reset_after_words=300)
@@ -507,7 +507,7 @@ def generate(case, root):
     write(folder / "commands.hex", [f"{v:08x}" for v in commands])
     write(folder / "frames.hex", frame_words(case.frames))
     write(folder / "coef.hex", [f"{(last << 32) | data:09x}" for data, last in words])
-    write(folder / "recon.hex", [f"{v:016x}" for v in beats])
+    write(folder / "recon.hex", [f"{data:016x}" for data, _ in beats])
     return len(commands), len(words), len(beats)
 
 

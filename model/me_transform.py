@@ -18,6 +18,8 @@ MATRIX_NON_INTRA_LUMA = 1
 MATRIX_INTRA_CHROMA = 2
 MATRIX_NON_INTRA_CHROMA = 3
 
+ABORT_WORD = 3 << 30
+
 WINDOW_LEFT = -32
 WINDOW_RIGHT = 47
 WINDOW_TOP = -12
@@ -357,6 +359,15 @@ def coefficient_words(mb):
     return words
 
 
+def cut_words(words, offered):
+    # The words of an abandoned picture that reached the port, closed by an
+    # abort word when the cut leaves a packet open
+    kept = list(words[:offered])
+    if kept and not kept[-1][1]:
+        kept.append((ABORT_WORD, 1))
+    return kept
+
+
 def pack_beat(pixels):
     value = 0
     for i, pixel in enumerate(pixels):
@@ -377,12 +388,15 @@ def recon_beats(mb):
 
 
 def picture_streams(picture_type, macroblocks):
+    # A beat is (data, recon_first), a word is (data, coef_last)
     words = []
     beats = []
     for mb in macroblocks:
         words.extend(coefficient_words(mb))
         if picture_type != PICTURE_B:
-            beats.extend(recon_beats(mb))
+            beats.extend((data, 0) for data in recon_beats(mb))
+    if beats:
+        beats[0] = (beats[0][0], 1)
     return words, beats
 
 

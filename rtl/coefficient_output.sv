@@ -39,6 +39,8 @@ module coefficient_output (
     PHASE_LEVELS
   } phase_t;
 
+  localparam logic [31:0] ABORT_WORD = {2'd3, 30'd0};
+
   // NEXT HEADER
   logic       next_valid;
   logic [1:0] next_mb_type;
@@ -71,6 +73,11 @@ module coefficient_output (
   logic        word_last;
   logic        word_taken;
   logic        output_open;
+
+  // ABORT
+  logic        packet_open;
+  logic        port_header;
+  logic        abort_pending;
 
   assign header_ready = !next_valid;
 
@@ -130,8 +137,8 @@ module coefficient_output (
     endcase
   end
 
-  assign word_taken = word_valid && !skid_valid;
-  assign level_ready = phase == PHASE_LEVELS && !skid_valid;
+  assign word_taken = word_valid && !skid_valid && !abort_pending;
+  assign level_ready = phase == PHASE_LEVELS && !skid_valid && !abort_pending;
 
   // PACKET PHASE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -217,7 +224,11 @@ module coefficient_output (
         coef_valid <= 1'b0;
       end
     end else if (output_open) begin
-      if (skid_valid) begin
+      if (abort_pending) begin
+        coef_valid <= 1'b1;
+        coef_data <= ABORT_WORD;
+        coef_last <= 1'b1;
+      end else if (skid_valid) begin
         coef_valid <= 1'b1;
         coef_data <= skid_data;
         coef_last <= skid_last;
@@ -236,6 +247,36 @@ module coefficient_output (
     end
   end
 
-  assign busy = next_valid || phase != PHASE_IDLE || coef_valid || skid_valid;
+  // ABORT WORD
+  // An abandon that finds a packet open, its header taken or on the port,
+  // queues one abort word behind the word on the port, unless that word is
+  // the last one. The word source waits meanwhile, so the next header cannot
+  // overtake the abort word.
+  assign port_header = coef_valid && coef_data[31:30] == 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (coef_valid && coef_ready) begin
+      if (coef_last) begin
+        packet_open <= 1'b0;
+      end else if (port_header) begin
+        packet_open <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_pending <= 1'b0;
+    end else if (abandon) begin
+      abort_pending <= (packet_open || port_header) && !(coef_valid && coef_last);
+    end else if (output_open) begin
+      abort_pending <= 1'b0;
+    end
+  end
+
+  // A pending abort holds the unit's clock gate open
+  assign busy = next_valid || phase != PHASE_IDLE || coef_valid || skid_valid || abort_pending;
 
 endmodule

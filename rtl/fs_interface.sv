@@ -17,6 +17,7 @@ module fs_interface (
   output logic        recon_valid,
   input  logic        recon_ready,
   output logic [63:0] recon_data,
+  output logic        recon_first,
 
   // CORE DOMAIN
   input  logic        core_clk,
@@ -33,7 +34,8 @@ module fs_interface (
 
   input  logic        core_recon_valid,
   output logic        core_recon_ready,
-  input  logic [63:0] core_recon_data
+  input  logic [63:0] core_recon_data,
+  input  logic        core_recon_first
 );
 
   localparam int FILL_DEPTH = 8;
@@ -58,6 +60,7 @@ module fs_interface (
   logic [6:0]  request_rows;
   logic [8:0]  request_beats;
   logic [8:0]  request_beats_held;
+  logic [64:0] recon_word;
 
   // RESETS AND DOMAIN FLAGS
   reset_sync u_fs_reset_sync (
@@ -116,7 +119,7 @@ module fs_interface (
 
   // RECONSTRUCTION FIFO
   async_fifo #(
-    .WIDTH      (64),
+    .WIDTH      (65),
     .DEPTH      (8),
     .CLEAR_HELD (1'b0)
   ) u_recon_fifo (
@@ -126,7 +129,7 @@ module fs_interface (
     .write_clear (!fs_active),
     .write_valid (core_recon_valid),
     .write_ready (core_recon_ready),
-    .write_data  (core_recon_data),
+    .write_data  ({core_recon_first, core_recon_data}),
     .write_used  (),
     .read_clk    (fs_clk),
     .read_rst_n  (fs_reset_n),
@@ -134,8 +137,12 @@ module fs_interface (
     .read_stall  (1'b0),
     .read_valid  (recon_valid),
     .read_ready  (recon_ready),
-    .read_data   (recon_data)
+    .read_data   (recon_word)
   );
+
+  // Picture mark in bit 64
+  assign recon_first = recon_word[64];
+  assign recon_data = recon_word[63:0];
 
   // FILL FIFO
   async_fifo #(

@@ -72,6 +72,7 @@ module mb_sequencer (
   output logic [1:0]      transform_cur_slot,
   output logic            transform_pred_slot,
   output logic            transform_intra,
+  output logic            transform_first,
   output logic [4:0]      transform_quantiser_scale_code,
   input  logic            dct_busy,
   input  logic            quantizer_busy,
@@ -505,6 +506,7 @@ module mb_sequencer (
   assign transform_cur_slot = t_index;
   assign transform_pred_slot = t_index[0];
   assign transform_intra = t_mb_type == 2'd0;
+  assign transform_first = t_x == 6'd0 && t_y == 6'd0;
   assign transform_quantiser_scale_code = t_quantiser_scale_code;
 
   assign header_mb_type = t_mb_type;

@@ -23,6 +23,7 @@ module me_transform (
   output logic        recon_valid,
   input  logic        recon_ready,
   output logic [63:0] recon_data,
+  output logic        recon_first,
 
   // SOUTH
   input  logic [7:0]  scan_in,
@@ -118,6 +119,7 @@ module me_transform (
   logic [1:0]      transform_cur_slot;
   logic            transform_pred_slot;
   logic            transform_intra;
+  logic            transform_first;
   logic [4:0]      transform_quantiser_scale_code;
   logic            dct_busy;
   logic            quantizer_busy;
@@ -168,6 +170,7 @@ module me_transform (
   logic            core_recon_valid;
   logic            core_recon_ready;
   logic [63:0]     core_recon_data;
+  logic            core_recon_first;
   logic            chroma_req_valid;
   logic            chroma_req_ready;
   logic [31:0]     chroma_req_data;
@@ -367,6 +370,7 @@ module me_transform (
     .transform_cur_slot             (transform_cur_slot),
     .transform_pred_slot            (transform_pred_slot),
     .transform_intra                (transform_intra),
+    .transform_first                (transform_first),
     .transform_quantiser_scale_code (transform_quantiser_scale_code),
     .dct_busy                       (dct_busy),
     .quantizer_busy                 (quantizer_busy),
@@ -471,6 +475,7 @@ module me_transform (
     .recon_valid      (recon_valid),
     .recon_ready      (recon_ready),
     .recon_data       (recon_data),
+    .recon_first      (recon_first),
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .core_flush       (core_flush),
@@ -482,7 +487,8 @@ module me_transform (
     .core_fill_data   (core_fill_data),
     .core_recon_valid (core_recon_valid),
     .core_recon_ready (core_recon_ready),
-    .core_recon_data  (core_recon_data)
+    .core_recon_data  (core_recon_data),
+    .core_recon_first (core_recon_first)
   );
 
   // WINDOW FILL
@@ -729,6 +735,7 @@ module me_transform (
     .emit_recon       (emit_recon),
     .intra            (transform_intra),
     .pred_slot        (transform_pred_slot),
+    .first_macroblock (transform_first),
     .row_valid        (row_valid),
     .row_ready        (row_ready),
     .row_data         (row_data),
@@ -737,7 +744,8 @@ module me_transform (
     .pred_b_read_data (pred_b_read_data),
     .recon_valid      (core_recon_valid),
     .recon_ready      (core_recon_ready),
-    .recon_data       (core_recon_data)
+    .recon_data       (core_recon_data),
+    .recon_first      (core_recon_first)
   );
 
   // COEFFICIENT OUTPUT

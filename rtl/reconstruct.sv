@@ -9,6 +9,7 @@ module reconstruct (
   input  logic        emit_recon,
   input  logic        intra,
   input  logic        pred_slot,
+  input  logic        first_macroblock,    // macroblock 0 of the picture
 
   // RESIDUAL ROWS IN
   input  logic        row_valid,
@@ -23,13 +24,15 @@ module reconstruct (
   // RECONSTRUCTION OUT
   output logic        recon_valid,
   input  logic        recon_ready,
-  output logic [63:0] recon_data
+  output logic [63:0] recon_data,
+  output logic        recon_first
 );
 
   // STAGE CONTROL
   logic       active;
   logic       intra_register;
   logic       pred_slot_register;
+  logic       first_register;
   logic [6:0] beats_taken;
   logic [6:0] beats_sent;
 
@@ -38,10 +41,12 @@ module reconstruct (
       active <= 1'b0;
       intra_register <= 1'b0;
       pred_slot_register <= 1'b0;
+      first_register <= 1'b0;
     end else if (start && !active && emit_recon) begin
       active <= 1'b1;
       intra_register <= intra;
       pred_slot_register <= pred_slot;
+      first_register <= first_macroblock;
     end else if (beats_sent[6]) begin
       active <= 1'b0;
     end
@@ -138,6 +143,14 @@ module reconstruct (
   endfunction
 
   // RECONSTRUCTION OUT
+  // The picture mark comes from the macroblock position sampled at start and
+  // the beat count, so no mark can carry over from an abandoned picture.
+  always_ff @(posedge clk) begin
+    if (row_take) begin
+      recon_first <= first_register && beats_taken == 7'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recon_valid <= 1'b0;

@@ -188,6 +188,11 @@ normally taken in the cycle it is offered. The header of macroblock k is
 offered only after the transform of k-1 has reported done, which means every
 level of k-1 has been handed over and its packet is already in progress.
 
+The sequencer also decodes ``transform_first`` from T (column 0 and row 0),
+which ``reconstruct`` samples at ``start`` to mark the first reconstruction
+beat of the picture. It is decoded from the position and not kept as a
+flag, so an abandoned picture leaves no mark behind.
+
 Output packing
 --------------
 
@@ -202,6 +207,21 @@ steers these two registers. The packer and the quantizer see a registered
 ready (skid register empty), so no path runs from the pin into the
 transform chain. The port carries one word a cycle while ``coef_ready`` stays
 high.
+
+Abort word
+~~~~~~~~~~
+
+``packet_open`` is set when the VLC takes a header word and cleared when it
+takes a word with ``coef_last``. When ``abandon`` arrives, the packer drops
+its waiting header, its packet in progress and the skid register, and keeps
+the word on the port. ``abort_pending`` is set if a packet is open or a
+header waits on the port, unless the word on the port is a last word,
+which closes the packet itself. The abort word (bits 31:30 = 3, all other
+bits 0, ``coef_last`` high) is then loaded as soon as the port register is
+free, ahead of the skid register. While ``abort_pending`` is set the packer
+takes no word from its own source, so the first header of the next picture
+always follows the abort word. A core reset clears both flags and sends no
+abort word.
 
 Clock gates and idle
 --------------------
@@ -233,10 +253,13 @@ unit's ``done``, so the gate is open when the unit samples ``start``. A unit
 keeps its own gate open through ``busy`` until its pending work is done.
 ``window_fill`` holds the WIN, DEC and CUR arbiters and carries the refine's
 chroma fetches, so its gate stays open while any stage runs.
-``coefficient_output`` is busy while it holds a header, a packet in progress
-or a word in either port register, so its gate never closes with
-``coef_valid`` high. Between pictures every enable is low, and only the
-decoder, the sequencer and ``fs_interface`` are clocked.
+``coefficient_output`` is busy while it holds a header, a packet in progress,
+a word in either port register or a pending abort word, so its gate never
+closes with ``coef_valid`` high. ``abandon`` opens the gate for the cycle in
+which ``abort_pending`` is decided, and ``abort_pending`` and then
+``coef_valid`` keep it open until the abort word has been taken. Between
+pictures every enable is low, and only the decoder, the sequencer and
+``fs_interface`` are clocked.
 
 Resets
 ------
@@ -257,7 +280,7 @@ Resets
        picture dropped; a PICTURE taken in the flush cycle is abandoned too
      - idle, every stage empty, ``abandon`` pulses for one cycle
      - waiting header and packet dropped; a word already on the port stays
-       until it is taken
+       until it is taken, then an abort word follows if a packet was open
 
 The stage units have no abort of their own. ``abandon`` therefore also
 resets them, through a second ``reset_sync`` in the top
@@ -293,6 +316,10 @@ The bench checks:
   busy, and that every gate is closed in idle,
 - a flush in mid-picture with a word held on the port, stray MACROBLOCK
   packets, and a flush while the next PICTURE waits at the port,
+- the abort word after each flush that cuts an open packet and none after
+  the others, with a header and with a last word held on the port at the
+  flush, the output gate open while an abort word is due, and the next
+  picture's first header held behind the abort word,
 - back-pressure held across the end of a picture into idle.
 
 The pictures cover I, P and B (including an I picture after a B picture),
@@ -304,5 +331,12 @@ seventeen fail the bench. The one that passes lets a slot end without
 waiting for the header handshake. The packer always has its waiting header
 register free at a transform start, so the handshake is never refused, and
 we keep the wait so that the header fields cannot move under a pending
-handshake. The stage models stand in for the real units, so this bench says
-nothing about their timing or about the wiring of the top.
+handshake. Of five faults in the abort logic, three fail the bench: no
+abort for a header on the port, an abort after a last word on the port,
+and ``abort_pending`` left out of ``busy``. The two that pass remove the
+hold on the word source and on ``level_ready`` while the abort waits. The
+abort word already goes ahead of the skid register, and a new header could
+only be lost if it arrived in the one cycle in which the abort waits for a
+free port, which needs a new picture. The stage models stand in for the
+real units, so this bench says nothing about their timing or about the
+wiring of the top.

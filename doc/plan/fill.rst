@@ -32,15 +32,19 @@ Every array entry has its own clock gate, enabled by the write to it.
      - ``fs_clk``
      - ``req_valid``, ``req_data`` (port register)
    * - ``u_recon_fifo``
-     - 8 x 64
+     - 8 x 65
      - ``core_clk``
      - ``fs_clk``
-     - ``recon_valid``, ``recon_data`` (port register)
+     - ``recon_valid``, ``recon_data``, ``recon_first`` (port register)
    * - ``u_fill_fifo``
      - 8 x 64
      - ``fs_clk``
      - ``core_clk``
      - ``core_fill_valid``, ``core_fill_data``
+
+A reconstruction beat carries ``recon_first`` as bit 64, so the mark that
+``reconstruct`` sets on the first beat of a picture reaches the port
+register together with its pixels and holds with them until the transfer.
 
 Eight words cover the round trip of a pointer through the synchronizers,
 so a burst streams at full rate. Sixteen-word fill and reconstruction
@@ -161,15 +165,25 @@ other's reset through a ``sync_2ff`` flag (``core_active`` on the fs side,
 eight cycles of the slower clock with both clocks running, so that the
 other domain sees it and clears its FIFO halves before it ends.
 
+The core halves of the FIFO pointers, ``fs_active`` and ``core_flush`` are
+clocked by the ungated ``core_clk``, so the flush after an fs reset works
+while every unit clock gate is closed. After a core-only reset, a request
+already in the ``req_data`` register completes and its beats are counted,
+and no new request is offered until ``owed`` is back to zero.
+
 Core-only reset:
 
 #. ``rst_n`` falls. The core halves of the three FIFOs, ``window_fill``
    and the rest of the core are cleared asynchronously.
-#. Two or three ``fs_clk`` edges later ``core_active`` falls. The fs side
-   holds the write pointer of ``u_fill_fifo`` and the read pointers of
-   ``u_request_fifo`` and ``u_recon_fifo`` at zero and enters drop mode.
-   Words already in the ``req_data`` and ``recon_data`` port registers stay
-   until taken. Words still in the FIFOs are lost.
+#. Two or three ``fs_clk`` edges later ``core_active`` falls. Until then
+   the request and reconstruction FIFOs can still move a word into their
+   port registers. The fs side then holds the write pointer of
+   ``u_fill_fifo`` and the read pointers of ``u_request_fifo`` and
+   ``u_recon_fifo`` at zero and enters drop mode. The words in the
+   ``req_data`` and ``recon_data`` port registers (with ``recon_first``)
+   stay until taken, because both FIFOs keep their read register on a
+   clear. Words still in the FIFOs are lost, and since both pointers
+   restart from zero, none of them is offered after the reset.
 #. Owed beats are accepted and dropped, during the reset and after it.
 #. ``rst_n`` rises. The core may write requests at once; they wait in
    ``u_request_fifo``.
@@ -188,7 +202,9 @@ fs-only reset:
    ``core_fill_data`` register, and holds ``core_req_ready`` and
    ``core_recon_ready`` low.
 #. One edge later ``core_flush`` pulses for one cycle. ``window_fill``
-   abandons its slot, and ``mb_sequencer`` abandons the picture.
+   abandons its slot, and ``mb_sequencer`` abandons the picture. The beats
+   of the abandoned picture still in ``reconstruct`` are lost with the unit
+   reset, and the next picture's first beat carries ``recon_first``.
 #. After ``fs_reset_n`` rises, ``fs_active`` rises again and the FIFOs
    work from empty.
 
@@ -360,7 +376,8 @@ check fails.
        reset after beat 21 of an 80-beat strip with two more strips owed and
        a request on the port in the first cycle after release; an fs-only
        reset in mid-strip with recon traffic; every fill beat matched to its
-       request, recon beats in order, one ``core_flush``, and ports closed
+       request, recon beats in order, ``recon_first`` on exactly the first
+       beat written after each reset, one ``core_flush``, and ports closed
        during each reset
    * - ``window_fill_tb``
      - the 45 slots of ``tests/cases/fill/slots.txt`` against

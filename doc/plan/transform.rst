@@ -310,6 +310,12 @@ coefficients are taken and ``busy`` of the other four is low, which is when
 the last level pair has gone to ``coefficient_output`` and the last beat to
 ``fs_interface``.
 
+``reconstruct`` also samples ``first_macroblock`` at ``start`` and sets
+``recon_first`` with beat 0 of that macroblock, so the mark goes out with
+the first beat of every I or P picture. The flag is sampled anew at every
+``start`` and cleared by the unit reset that follows an abandon, so no mark
+carries over from an abandoned picture.
+
 .. list-table::
    :header-rows: 1
 
@@ -396,10 +402,15 @@ the last level pair has gone to ``coefficient_output`` and the last beat to
      - out, out, in
      - 1, 8, 32
      - PRED port B reads of ``reconstruct``, never refused
-   * - ``recon_valid``, ``recon_ready``, ``recon_data``
-     - out, in, out
-     - 1, 1, 64
-     - reconstruction beats to ``fs_interface``
+   * - ``first_macroblock``
+     - in
+     - 1
+     - sampled at ``start``, high for column 0 and row 0
+   * - ``recon_valid``, ``recon_ready``, ``recon_data``, ``recon_first``
+     - out, in, out, out
+     - 1, 1, 64, 1
+     - reconstruction beats to ``fs_interface``, ``recon_first`` with
+       beat 0 of macroblock 0
 
 Results
 ~~~~~~~
@@ -451,8 +462,9 @@ script fails, which is why TRB keeps 4.
 units with the kit's SRAM models against 18 macroblock cases from
 ``make_cases.py`` (intra and non-intra, all four DC precisions, both scale
 types, default, random and extreme matrices, saturating content, random
-stalls of ``level_ready``, ``recon_ready`` and CUR port A). Cycles from
-``start`` to ``done`` with no stalls:
+stalls of ``level_ready``, ``recon_ready`` and CUR port A).
+``first_macroblock`` is high on every other case, and ``recon_first`` is
+checked on every beat. Cycles from ``start`` to ``done`` with no stalls:
 
 .. list-table::
    :header-rows: 1

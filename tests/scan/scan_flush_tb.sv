@@ -30,6 +30,7 @@ module scan_flush_tb;
   logic        recon_valid;
   logic        recon_ready;
   logic [63:0] recon_data;
+  logic        recon_first;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
   logic        scan_en;

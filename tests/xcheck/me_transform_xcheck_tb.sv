@@ -25,6 +25,7 @@ module me_transform_xcheck_tb;
   wire         fill_ready;
   wire         recon_valid;
   wire  [63:0] recon_data;
+  wire         recon_first;
   wire  [7:0]  scan_out;
 
   me_transform dut (.*);

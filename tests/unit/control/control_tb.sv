@@ -670,6 +670,8 @@ module control_tb;
   logic       held_valid = 1'b0;
   logic [31:0] held_data;
   logic       leftover = 1'b0;
+  logic       abort_due = 1'b0;
+  integer     aborts = 0;
 
   function automatic [32:0] expected_word(input integer picture, input integer index, input integer word);
     logic [1:0]  kind;
@@ -712,7 +714,15 @@ module control_tb;
   always @(posedge clk) begin
     if (held_valid && !coef_valid) fail("coef_valid fell without a transfer");
     if (held_valid && coef_data != held_data) fail("coef_data changed while waiting");
-    if (coef_valid && coef_ready) begin
+    if (abort_due && !output_clock_enable) fail("output gate closed with an abort word due");
+    if (coef_valid && coef_ready && abort_due && !leftover) begin
+      if ({coef_last, coef_data} != {1'b1, 2'd3, 30'd0}) begin
+        fail($sformatf("got %0d %h where the abort word was due", coef_last, coef_data));
+      end
+      abort_due = 1'b0;
+      aborts = aborts + 1;
+      total_words = total_words + 1;
+    end else if (coef_valid && coef_ready) begin
       if (out_picture >= accepted_pictures) begin
         fail("output word with no picture");
       end else if ({coef_last, coef_data} != expected_word(out_picture, out_index, out_word)) begin
@@ -732,13 +742,19 @@ module control_tb;
         end
       end
     end
+    // A packet whose header was taken or waits on the port, and whose last
+    // word was not, is closed by one abort word after the waiting word.
     if (abandon) begin
       $display("abandon: output at picture %0d macroblock %0d word %0d, word waiting %0d", out_picture, out_index, out_word,
                coef_valid && !coef_ready);
       if (coef_valid && !coef_ready) begin
         leftover = 1'b1;
-      end else if (out_picture < accepted_pictures && (out_index != 0 || out_word != 0 || picture_abandoned[out_picture])) begin
-        next_output_picture();
+        abort_due = !coef_last;
+      end else begin
+        abort_due = out_word != 0;
+        if (out_picture < accepted_pictures && (out_index != 0 || out_word != 0 || picture_abandoned[out_picture])) begin
+          next_output_picture();
+        end
       end
     end
     held_valid <= coef_valid && !coef_ready;
@@ -781,7 +797,7 @@ module control_tb;
   task automatic wait_drained();
     integer guard;
     guard = 0;
-    while ((out_picture < accepted_pictures || coef_valid) && guard < 200000) begin
+    while ((out_picture < accepted_pictures || coef_valid || abort_due) && guard < 200000) begin
       @(posedge clk);
       guard = guard + 1;
     end
@@ -800,12 +816,16 @@ module control_tb;
   endtask
 
   // BACK-PRESSURE
+  // Mode 3 holds a header, or a last word, on the port once it appears.
   integer ready_mode = 0;
+  logic   stop_at_last = 1'b0;
+  wire    stop_word = coef_valid && (stop_at_last ? coef_last : coef_data[31:30] == 2'd0);
 
   always @(negedge clk) begin
     case (ready_mode)
       0: coef_ready = 1'b1;
       1: coef_ready = $urandom_range(0, 3) != 0;
+      3: coef_ready = !stop_word;
       default: coef_ready = 1'b0;
     endcase
   end
@@ -882,6 +902,31 @@ module control_tb;
     wait_drained();
     if (errors == 0) $display("flush with a PICTURE waiting: done");
 
+    // Flush with a header waiting, which needs an abort word, then with a
+    // last word waiting, which closes the packet itself. The port stays
+    // stalled until the next picture's first header has reached the packer.
+    for (int stop = 0; stop < 2; stop++) begin
+      stop_at_last = 1'(stop);
+      ready_mode = 3;
+      fork
+        send_picture(2, 3, 2);
+        begin
+          while (!stop_word) @(negedge clk);
+          repeat ($urandom_range(1, 30)) @(negedge clk);
+          ready_mode = 2;
+          core_flush = 1'b1;
+          @(negedge clk);
+          core_flush = 1'b0;
+        end
+      join
+      send_picture(1, 2, 1);
+      while (!(header_valid && header_ready)) @(negedge clk);
+      repeat (20) @(negedge clk);
+      ready_mode = 1;
+      wait_drained();
+    end
+    if (errors == 0) $display("flush with a header or a last word waiting: done");
+
     // Output held across the end of a picture and into idle
     ready_mode = 2;
     send_picture(3, 2, 2);
@@ -899,9 +944,10 @@ module control_tb;
       fail("a clock gate is open in idle");
     end
     if (coef_valid) fail("coef_valid high in idle");
+    if (abort_due) fail("abort word missing");
     if (total_words == 0) fail("no output words");
 
-    $display("output words %0d, pictures %0d", total_words, accepted_pictures);
+    $display("output words %0d, pictures %0d, abort words %0d", total_words, accepted_pictures, aborts);
     if (errors == 0) begin
       $display("CONTROL PASS");
     end else begin

@@ -17,6 +17,7 @@ module fs_interface_tb;
   logic        recon_valid;
   logic        recon_ready = 1'b0;
   logic [63:0] recon_data;
+  logic        recon_first;
 
   logic        core_flush;
   logic        core_req_valid = 1'b0;
@@ -28,6 +29,7 @@ module fs_interface_tb;
   logic        core_recon_valid = 1'b0;
   logic        core_recon_ready;
   logic [63:0] core_recon_data = '0;
+  logic        core_recon_first = 1'b0;
 
   int errors = 0;
 
@@ -63,6 +65,7 @@ module fs_interface_tb;
     .recon_valid      (recon_valid),
     .recon_ready      (recon_ready),
     .recon_data       (recon_data),
+    .recon_first      (recon_first),
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .core_flush       (core_flush),
@@ -74,7 +77,8 @@ module fs_interface_tb;
     .core_fill_data   (core_fill_data),
     .core_recon_valid (core_recon_valid),
     .core_recon_ready (core_recon_ready),
-    .core_recon_data  (core_recon_data)
+    .core_recon_data  (core_recon_data),
+    .core_recon_first (core_recon_first)
   );
 
   function automatic int beats_of(input logic [31:0] request);
@@ -128,6 +132,10 @@ module fs_interface_tb;
   always @(posedge fs_clk) begin
     if (recon_valid && recon_ready) begin
       recon_received = recon_received + 1;
+      if (recon_first != (recon_data[47:16] == 0)) begin
+        errors = errors + 1;
+        $display("%t recon_first %0d with beat %h", $realtime, recon_first, recon_data);
+      end
       if (recon_data[15:0] != 16'hC0DE) begin
         errors = errors + 1;
         $display("%t recon beat %h is not a written beat", $realtime, recon_data);
@@ -218,6 +226,7 @@ module fs_interface_tb;
           if ((recon_sent < recon_target) && (($urandom(core_random) % 3) != 0)) begin
             core_recon_valid <= 1'b1;
             core_recon_data <= {16'(epoch), 32'(recon_sent), 16'hC0DE};
+            core_recon_first <= recon_sent == 0;
             recon_sent = recon_sent + 1;
           end else begin
             core_recon_valid <= 1'b0;

@@ -26,6 +26,7 @@ module transform_tb;
   logic [4:0] quantiser_scale_code = 5'd1;
   logic       q_scale_type = 1'b0;
   logic [1:0] intra_dc_precision = 2'd0;
+  logic       first_macroblock = 1'b0;
   logic       dct_busy;
   logic       quantizer_busy;
   logic       inverse_quantizer_busy;
@@ -101,6 +102,7 @@ module transform_tb;
   logic        recon_valid;
   logic        recon_ready = 1'b0;
   logic [63:0] recon_data;
+  logic        recon_first;
 
   // CHAIN
   dct u_dct (
@@ -211,6 +213,7 @@ module transform_tb;
     .emit_recon       (emit_recon),
     .intra            (intra),
     .pred_slot        (pred_slot),
+    .first_macroblock (first_macroblock),
     .row_valid        (row_valid),
     .row_ready        (row_ready),
     .row_data         (row_data),
@@ -219,7 +222,8 @@ module transform_tb;
     .pred_b_read_data (pred_b_read_data),
     .recon_valid      (recon_valid),
     .recon_ready      (recon_ready),
-    .recon_data       (recon_data)
+    .recon_data       (recon_data),
+    .recon_first      (recon_first)
   );
 
   // MEMORIES
@@ -326,6 +330,10 @@ module transform_tb;
             $display("recon beat %0d: got %016h expected %016h", recons_seen, recon_data, words[RECON + recons_seen]);
           end
         end
+        if (recon_first !== (first_macroblock && recons_seen == 0)) begin
+          errors = errors + 1;
+          $display("recon beat %0d: recon_first %b with first_macroblock %b", recons_seen, recon_first, first_macroblock);
+        end
         recons_seen = recons_seen + 1;
       end
       level_ready <= ($urandom(seed) % 100) >= level_stall;
@@ -430,6 +438,7 @@ module transform_tb;
 
     for (int index = 0; index < case_count; index++) begin
       errors_before = errors;
+      first_macroblock = index % 2 == 0;
       run_case($sformatf("%s%02d.hex", prefix, index), cycles);
       $display("case %02d: intra %0d emit %0d code %0d type %0d precision %0d, %0d cycles, %0d errors",
                index, intra, emit_recon, quantiser_scale_code, q_scale_type, intra_dc_precision, cycles,
