@@ -79,14 +79,14 @@
       "+test=lowdelay",
       "+test=intra",
       "+test=matrix",
-      "+test=qscale",
+      "+test=qscale +idle_reset=fs",
       "+test=edges",
       "+test=backpressure",
-      "+test=core_reset",
-      "+test=fs_reset",
+      "+test=core_reset +latency=1000",
+      "+test=fs_reset +cut_beats=80",
       "+test=idle",
       "+test=stalls",
-      "+test=sizes"
+      "+test=sizes +idle_reset=core +idle_picture=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,12 @@ module me_transform_tb;
   localparam int RESET_FS = 2;
   localparam int MAX_ERRORS = 5;
   localparam int RESET_CROSSING = 3;
+  localparam int CUT_MACROBLOCK = 1;
+  localparam int CUT_BEAT = 20;
+  localparam int HOLD_LEAD = 10;
+  localparam int HOLD_AFTER = 16;
+  localparam int WAIT_LIMIT = 200;
+  localparam int IDLE_SETTLE = 300;
 
   // PORTS
   logic        core_clk;
@@ -37,6 +43,7 @@ module me_transform_tb;
   logic        recon_valid;
   logic        recon_ready;
   logic [63:0] recon_data;
+  logic        recon_first;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
   logic        scan_en;
@@ -46,6 +53,7 @@ module me_transform_tb;
   logic [31:0] params [160];
   logic        loaded;
   string       test_name;
+  string       reset_name;
   real         core_period;
   int          width_mb;
   int          picture_count;
@@ -63,6 +71,11 @@ module me_transform_tb;
   int          recon_count [8];
   int          picture_word [8];
   logic        abandoned [8];
+  int          idle_reset_kind;
+  int          idle_picture;
+  int          pause_index;
+  int          cut_beats;
+  int          hold_at;
 
   // BENCH STATE
   longint      core_cycle;
@@ -70,17 +83,28 @@ module me_transform_tb;
   logic        reset_asserted;
   logic        reset_released;
   logic        reset_trigger;
+  logic        request_hold;
+  logic        recon_release;
+  logic        coef_hold;
+  logic        command_paused;
+  logic        command_resume;
+  logic        quiet;
   int          errors;
   int          pictures_accepted;
   logic        commands_finished;
   int          coef_picture;
   int          coef_words;
+  logic        coef_packet_open;
+  int          coef_packet_words;
+  logic        coef_open_at_cut;
+  int          coef_aborts;
   logic        coef_complete;
   longint      header_cycle [64];
   longint      worst_latency;
   int          coef_errors;
   int          recon_picture;
   int          recon_beats;
+  int          recon_position;
   logic        recon_complete;
   int          recon_errors;
   longint      last_current_beat [32];
@@ -114,6 +138,7 @@ module me_transform_tb;
     .recon_valid (recon_valid),
     .recon_ready (recon_ready),
     .recon_data  (recon_data),
+    .recon_first (recon_first),
     .scan_in     (scan_in),
     .scan_out    (scan_out),
     .scan_en     (scan_en),
@@ -129,6 +154,9 @@ module me_transform_tb;
     .gap_percent       (int'(params[12])),
     .reset_kind        (reset_kind),
     .resume_index      (int'(params[19])),
+    .pause_index       (pause_index),
+    .resume            (command_resume),
+    .replay_matrices   (idle_reset_kind == RESET_CORE),
     .picture_count     (picture_count),
     .picture_word      (picture_word),
     .seed              (seed),
@@ -138,12 +166,15 @@ module me_transform_tb;
     .cmd_ready         (cmd_ready),
     .cmd_data          (cmd_data),
     .pictures_accepted (pictures_accepted),
+    .paused            (command_paused),
     .finished          (commands_finished)
   );
 
   tb_frame_store u_frame_store (
     .fs_clk            (fs_clk),
     .fs_rst_n          (fs_rst_n),
+    .core_rst_n        (core_rst_n),
+    .crossing          (RESET_CROSSING),
     .loaded            (loaded),
     .pictures_accepted (pictures_accepted),
     .picture_width     (picture_width),
@@ -154,7 +185,10 @@ module me_transform_tb;
     .reset_kind        (reset_kind),
     .reset_beat        (int'(params[9])),
     .reset_after_words (int'(params[21])),
+    .cut_beats         (cut_beats),
     .words_checked     (coef_words),
+    .packet_open       (coef_packet_open),
+    .hold_requests     (request_hold),
     .seed              (seed),
     .core_cycle        (core_cycle),
     .req_valid         (req_valid),
@@ -174,6 +208,7 @@ module me_transform_tb;
   tb_coef_sink u_coef_sink (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
+    .fs_rst_n          (fs_rst_n),
     .loaded            (loaded),
     .picture_count     (picture_count),
     .picture_width     (picture_width),
@@ -183,6 +218,7 @@ module me_transform_tb;
     .pictures_accepted (pictures_accepted),
     .ready_mode        (int'(params[7])),
     .hold_cycles       (int'(params[20])),
+    .hold              (coef_hold),
     .seed              (seed),
     .core_cycle        (core_cycle),
     .last_current_beat (last_current_beat),
@@ -192,6 +228,10 @@ module me_transform_tb;
     .coef_last         (coef_last),
     .picture           (coef_picture),
     .words_checked     (coef_words),
+    .packet_open       (coef_packet_open),
+    .packet_words      (coef_packet_words),
+    .open_at_cut       (coef_open_at_cut),
+    .aborts            (coef_aborts),
     .complete          (coef_complete),
     .header_cycle      (header_cycle),
     .worst_latency     (worst_latency),
@@ -208,13 +248,16 @@ module me_transform_tb;
     .recon_start       (recon_start),
     .recon_count       (recon_count),
     .abandoned         (abandoned),
-    .pictures_accepted (pictures_accepted),
     .stall_percent     (int'(params[6])),
+    .hold_at           (hold_at),
+    .hold_release      (recon_release),
     .seed              (seed),
     .recon_valid       (recon_valid),
     .recon_ready       (recon_ready),
     .recon_data        (recon_data),
+    .recon_first       (recon_first),
     .picture           (recon_picture),
+    .position          (recon_position),
     .beats_checked     (recon_beats),
     .complete          (recon_complete),
     .errors            (recon_errors)
@@ -258,6 +301,35 @@ module me_transform_tb;
       $display("BENCH FAIL no test case in %s", case_directory());
       $finish;
     end
+
+    // RUN OPTIONS
+    void'($value$plusargs("latency=%d", latency));
+    idle_reset_kind = 0;
+    pause_index = -1;
+    if ($value$plusargs("idle_reset=%s", reset_name)) begin
+      idle_reset_kind = reset_name == "core" ? RESET_CORE : reset_name == "fs" ? RESET_FS : -1;
+    end
+    if (!$value$plusargs("idle_picture=%d", idle_picture)) begin
+      idle_picture = 1;
+    end
+    if (idle_reset_kind != 0) begin
+      if (idle_reset_kind < 0 || reset_kind != 0 || idle_picture < 1 || idle_picture >= picture_count) begin
+        $display("BENCH FAIL +idle_reset=%s before picture %0d does not fit test %s", reset_name, idle_picture,
+                 test_name);
+        $finish;
+      end
+      pause_index = picture_word[idle_picture - 1] + 1
+                    + picture_width[idle_picture - 1] * picture_height[idle_picture - 1];
+    end
+
+    // A full decimation strip is 2 words by 40 rows
+    if (!$value$plusargs("cut_beats=%d", cut_beats)) begin
+      cut_beats = 80;
+    end
+    hold_at = 0;
+    if (reset_kind == RESET_CORE) begin
+      hold_at = 64 * CUT_MACROBLOCK + CUT_BEAT;
+    end
     $display("test %s: %0d pictures, %0d output words, %0d recon beats", test_name, picture_count,
              params[17], params[18]);
     $display("core_clk %0.3f ns, fs_clk %0.3f ns, frame store latency %0d fs_clk cycles", core_period,
@@ -291,6 +363,34 @@ module me_transform_tb;
   end
 
   // RESETS
+  task automatic pulse_reset(input int kind);
+    if (kind == RESET_CORE) begin
+      $display("[%0t] core_rst_n asserted", $realtime);
+      core_rst_n = 1'b0;
+      repeat (int'(params[10])) @(posedge core_clk);
+      #1.1;
+      core_rst_n = 1'b1;
+      $display("[%0t] core_rst_n released", $realtime);
+    end else begin
+      $display("[%0t] fs_rst_n asserted", $realtime);
+      fs_rst_n = 1'b0;
+      repeat (int'(params[10])) @(posedge fs_clk);
+      @(posedge core_clk);
+      #1.1;
+      fs_rst_n = 1'b1;
+      $display("[%0t] fs_rst_n released", $realtime);
+    end
+  endtask
+
+  function automatic int recon_total(input int pictures);
+    int total;
+    total = 0;
+    for (int p = 0; p < pictures; p++) begin
+      total = total + recon_count[p];
+    end
+    return total;
+  endfunction
+
   initial begin
     core_cycle = 0;
     core_rst_n = 1'b0;
@@ -298,6 +398,11 @@ module me_transform_tb;
     start = 1'b0;
     reset_asserted = 1'b0;
     reset_released = 1'b0;
+    request_hold = 1'b0;
+    recon_release = 1'b0;
+    coef_hold = 1'b0;
+    command_resume = 1'b0;
+    quiet = 1'b0;
     wait (loaded);
     repeat (10) @(posedge fs_clk);
     #2.1;
@@ -307,28 +412,57 @@ module me_transform_tb;
     core_rst_n = 1'b1;
     start = 1'b1;
 
-    if (reset_kind != 0) begin
+    // Core reset with about 20 of a macroblock's reconstruction beats out.
+    // The frame store holds req_ready low from a few beats earlier and the
+    // recon sink stops at the cut, so that a request and a beat are waiting
+    // across the reset.
+    if (reset_kind == RESET_CORE) begin
+      wait (recon_picture >= 0 && recon_picture < picture_count && abandoned[recon_picture]
+            && recon_position >= hold_at - HOLD_LEAD);
+      request_hold = 1'b1;
+      wait (recon_position >= hold_at);
+      for (int i = 0; i < WAIT_LIMIT && !(req_valid && recon_valid); i++) begin
+        @(posedge fs_clk);
+      end
+      $display("[%0t] core reset after beat %0d of macroblock %0d of picture %0d, %0d beats owed, %s, %s",
+               $realtime, recon_position % 64, recon_position / 64, recon_picture, beats_owed,
+               req_valid ? $sformatf("request %08h waiting", req_data) : "no request waiting",
+               recon_valid ? $sformatf("beat %016h waiting", recon_data) : "no beat waiting");
+    end
+
+    // fs reset in mid-delivery of a fetch with a packet open, and coef_ready
+    // low across the reset
+    if (reset_kind == RESET_FS) begin
       wait (reset_trigger);
+      coef_hold = 1'b1;
+    end
+
+    if (reset_kind != 0) begin
       #2.3;
       reset_asserted = 1'b1;
-      if (reset_kind == RESET_CORE) begin
-        $display("[%0t] core_rst_n asserted", $realtime);
-        core_rst_n = 1'b0;
-        repeat (int'(params[10])) @(posedge core_clk);
-        #1.1;
-        core_rst_n = 1'b1;
-        reset_released = 1'b1;
-        $display("[%0t] core_rst_n released", $realtime);
-      end else begin
-        $display("[%0t] fs_rst_n asserted", $realtime);
-        fs_rst_n = 1'b0;
-        repeat (int'(params[10])) @(posedge fs_clk);
-        @(posedge core_clk);
-        #1.1;
-        fs_rst_n = 1'b1;
-        reset_released = 1'b1;
-        $display("[%0t] fs_rst_n released", $realtime);
+      pulse_reset(reset_kind);
+      reset_released = 1'b1;
+      repeat (HOLD_AFTER) @(posedge fs_clk);
+      request_hold = 1'b0;
+      recon_release = 1'b1;
+      coef_hold = 1'b0;
+    end
+
+    // Reset while the block is idle between two pictures, with the unit
+    // clocks gated, then the next picture at once
+    if (idle_reset_kind != 0) begin
+      wait (command_paused);
+      wait (coef_picture >= idle_picture && recon_beats >= recon_total(idle_picture));
+      repeat (IDLE_SETTLE) @(posedge core_clk);
+      if (req_valid || recon_valid || coef_valid || beats_owed != 0) begin
+        fail("the block is not idle before the idle reset");
       end
+      $display("[%0t] idle reset before picture %0d after %0d requests, %0d fill beats, %0d recon beats", $realtime,
+               idle_picture, requests_taken, beats_sent, recon_beats);
+      quiet = 1'b1;
+      #2.3;
+      pulse_reset(idle_reset_kind);
+      command_resume = 1'b1;
     end
   end
 
@@ -337,10 +471,25 @@ module me_transform_tb;
     $display("BENCH FAIL [%0t] %s", $realtime, text);
   endtask
 
-  // CORE PORT RULES
-  logic        coef_held = 1'b0;
-  logic [32:0] coef_held_word;
+  // HANDSHAKE ASSERTIONS
+  // An offered word holds, with its data, until it is taken. Only a reset of
+  // the port's own domain may withdraw it.
+  assert property (@(posedge fs_clk) disable iff (!fs_rst_n || !loaded)
+                   req_valid && !req_ready |=> req_valid && $stable(req_data))
+    else fail($sformatf("req_valid fell or req_data changed before its transfer, now %0b %08h", req_valid,
+                        req_data));
 
+  assert property (@(posedge fs_clk) disable iff (!fs_rst_n || !loaded)
+                   recon_valid && !recon_ready |=> recon_valid && $stable({recon_first, recon_data}))
+    else fail($sformatf("recon_valid fell or the beat changed before its transfer, now %0b %0b %016h", recon_valid,
+                        recon_first, recon_data));
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !loaded)
+                   coef_valid && !coef_ready |=> coef_valid && $stable({coef_last, coef_data}))
+    else fail($sformatf("coef_valid fell or the word changed before its transfer, now %0b %0b %08h", coef_valid,
+                        coef_last, coef_data));
+
+  // CORE PORT RULES
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       if (cmd_valid && cmd_ready) begin
@@ -350,20 +499,20 @@ module me_transform_tb;
         fail("output word transferred while core_rst_n is low");
       end
     end
-    if (core_rst_n && coef_held && (!coef_valid || {coef_last, coef_data} != coef_held_word)) begin
-      fail($sformatf("coef_valid fell or the word changed before its transfer (held %09h)", coef_held_word));
+    if (quiet && coef_valid) begin
+      fail($sformatf("word %08h offered after the idle reset before the next picture", coef_data));
+      quiet = 1'b0;
     end
-    coef_held = core_rst_n && coef_valid && !coef_ready;
-    coef_held_word = {coef_last, coef_data};
+    if (quiet && pictures_accepted > idle_picture) begin
+      quiet = 1'b0;
+    end
   end
 
   // FS PORT RULES
-  logic        req_held = 1'b0;
-  logic [31:0] req_held_word;
-  logic        recon_held = 1'b0;
-  logic [63:0] recon_held_word;
-  int          core_reset_edges = 0;
-  int          core_reset_requests = 0;
+  // Under a core reset the fs side still drops owed fill beats, and may only
+  // hand over the one request and the one beat that it offered before.
+  int core_reset_requests = 0;
+  int core_reset_beats = 0;
 
   always @(posedge fs_clk) begin
     if (!fs_rst_n) begin
@@ -378,34 +527,29 @@ module me_transform_tb;
       end
     end
 
-    // Under a core reset the fs side still drops owed fill beats and sends the
-    // one request it holds, and recon_valid falls once the reset has crossed.
     if (core_rst_n) begin
-      core_reset_edges = 0;
       core_reset_requests = 0;
+      core_reset_beats = 0;
     end else begin
-      core_reset_edges = core_reset_edges + 1;
       if (req_valid && req_ready) begin
         core_reset_requests = core_reset_requests + 1;
       end
-      if (core_reset_requests > 1) begin
+      if (recon_valid && recon_ready) begin
+        core_reset_beats = core_reset_beats + 1;
+      end
+      if (core_reset_requests > 1 && req_valid && req_ready) begin
         fail("more than the one held request sent while core_rst_n is low");
       end
-      if (core_reset_edges > RESET_CROSSING && recon_valid && recon_ready) begin
-        fail("recon beat transferred while core_rst_n is low");
+      if (core_reset_beats > 1 && recon_valid && recon_ready) begin
+        fail("more than the one held recon beat sent while core_rst_n is low");
       end
     end
 
-    if (fs_rst_n && req_held && (!req_valid || req_data != req_held_word)) begin
-      fail($sformatf("req_valid fell or the request changed before its transfer (held %08h)", req_held_word));
+    if (quiet && (req_valid || recon_valid)) begin
+      fail(req_valid ? $sformatf("request %08h offered after the idle reset before the next picture", req_data)
+                     : $sformatf("recon beat %016h offered after the idle reset before the next picture", recon_data));
+      quiet = 1'b0;
     end
-    if (fs_rst_n && core_rst_n && recon_held && (!recon_valid || recon_data != recon_held_word)) begin
-      fail($sformatf("recon_valid fell or the beat changed before its transfer (held %016h)", recon_held_word));
-    end
-    req_held = fs_rst_n && req_valid && !req_ready;
-    req_held_word = req_data;
-    recon_held = fs_rst_n && core_rst_n && recon_valid && !recon_ready;
-    recon_held_word = recon_data;
   end
 
   // WATCHDOG AND ERROR LIMIT
@@ -486,6 +630,12 @@ module me_transform_tb;
       repeat (idle_cycles) @(posedge core_clk);
       if (beats_owed != 0) begin
         fail($sformatf("the block stopped taking fill beats with %0d still owed", beats_owed));
+      end
+      if (coef_packet_open) begin
+        fail($sformatf("a packet is still open after %0d words", coef_packet_words));
+      end
+      if (reset_kind == RESET_FS && coef_open_at_cut && coef_aborts != 1) begin
+        fail($sformatf("the packet open at the fs reset ended with %0d abort words", coef_aborts));
       end
       $display("checked %0d output words and %0d recon beats; frame store took %0d requests and sent %0d beats",
                coef_words, recon_beats, requests_taken, beats_sent);

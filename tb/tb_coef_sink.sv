@@ -4,6 +4,7 @@
 module tb_coef_sink (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        fs_rst_n,
   input  logic        loaded,
   input  int          picture_count,
   input  int          picture_width [8],
@@ -13,6 +14,7 @@ module tb_coef_sink (
   input  int          pictures_accepted,
   input  int          ready_mode,
   input  int          hold_cycles,
+  input  logic        hold,
   input  int          seed,
   input  longint      core_cycle,
   input  longint      last_current_beat [32],
@@ -22,6 +24,10 @@ module tb_coef_sink (
   input  logic        coef_last,
   output int          picture,
   output int          words_checked,
+  output logic        packet_open,
+  output int          packet_words,
+  output logic        open_at_cut,
+  output int          aborts,
   output logic        complete,
   output longint      header_cycle [64],
   output longint      worst_latency,
@@ -35,9 +41,10 @@ module tb_coef_sink (
   int          position;
   int          macroblock;
   int          stretch;
-  int          hold;
+  int          stall;
   logic        closed;
   int          switched;
+  logic        fs_cut;
 
   initial begin
     errors = 0;
@@ -46,9 +53,14 @@ module tb_coef_sink (
     position = 0;
     macroblock = 0;
     stretch = 0;
-    hold = 0;
+    stall = 0;
     closed = 1'b0;
     switched = 0;
+    packet_open = 1'b0;
+    packet_words = 0;
+    open_at_cut = 1'b0;
+    aborts = 0;
+    fs_cut = 1'b0;
     worst_latency = -1;
     coef_ready = 1'b0;
     foreach (header_cycle[i]) begin
@@ -61,17 +73,37 @@ module tb_coef_sink (
 
   assign complete = loaded && picture >= picture_count;
 
-  // Words of the picture in flight are lost with a core reset. A pin that
-  // powers up high falls at time zero, and only a fall after a release counts.
+  // Words of the picture in flight are lost with a core reset, which also
+  // resets the VLC and with it the open packet. A pin that powers up high
+  // falls at time zero, and only a fall after a release counts.
   logic released = 1'b0;
+  logic fs_released = 1'b0;
 
   always @(posedge core_rst_n) begin
     released = 1'b1;
   end
 
+  always @(posedge fs_rst_n) begin
+    fs_released = 1'b1;
+  end
+
   always @(negedge core_rst_n) begin
-    if (released && loaded && picture < picture_count && abandoned[picture]) begin
-      closed = 1'b1;
+    if (released && loaded) begin
+      if (picture < picture_count && abandoned[picture]) begin
+        closed = 1'b1;
+      end
+      packet_open = 1'b0;
+      packet_words = 0;
+    end
+  end
+
+  // After an fs reset one abort word may close the packet left open
+  always @(negedge fs_rst_n) begin
+    if (fs_released && loaded) begin
+      fs_cut = 1'b1;
+      open_at_cut = packet_open;
+      $display("[%0t] coef: fs reset with %s", $realtime,
+               packet_open ? $sformatf("a packet open after %0d words", packet_words) : "no packet open");
     end
   end
 
@@ -84,8 +116,9 @@ module tb_coef_sink (
   always @(posedge core_clk) begin
     if (loaded) begin
 
-      // A new picture after an abandoned one starts its stream afresh
-      if (pictures_accepted > switched) begin
+      // A new picture after an abandoned one starts its stream afresh, once
+      // the cut packet has been closed
+      if (pictures_accepted > switched && !packet_open) begin
         switched = pictures_accepted;
         if (switched >= 2 && abandoned[switched - 2] && picture == switched - 2) begin
           $display("[%0t] coef: picture %0d abandoned after %0d of %0d words", $realtime, picture, position,
@@ -97,13 +130,36 @@ module tb_coef_sink (
         end
       end
 
-      if (coef_valid && coef_ready && core_rst_n) begin
+      if (coef_valid && coef_ready && core_rst_n && coef_data[31:30] == 2'd3) begin
+        if (coef_data != 32'hc0000000 || !coef_last) begin
+          fail($sformatf("abort word %08h last %0b, expected c0000000 last 1", coef_data, coef_last));
+        end
+        if (!fs_cut) begin
+          fail("abort word with no fs reset since the last one");
+        end else if (!packet_open) begin
+          fail("abort word with no packet open");
+        end else begin
+          $display("[%0t] coef: abort word closes the packet after %0d words", $realtime, packet_words);
+        end
+        if (picture < picture_count && abandoned[picture]) begin
+          closed = 1'b1;
+        end
+        aborts = aborts + 1;
+        fs_cut = 1'b0;
+        packet_open = 1'b0;
+        packet_words = 0;
+      end else if (coef_valid && coef_ready && core_rst_n) begin
         logic [32:0] want;
         longint      filled;
+        if (coef_data[31:30] == 2'd0 && packet_open) begin
+          fail($sformatf("header %08h joins the packet left open after %0d words", coef_data, packet_words));
+        end
+        packet_open = !coef_last;
+        packet_words = coef_last ? 0 : packet_words + 1;
         if (picture >= picture_count) begin
           fail($sformatf("extra word %08h last %0b after the end of the stream", coef_data, coef_last));
         end else if (closed) begin
-          fail($sformatf("word %08h of abandoned picture %0d after the core reset", coef_data, picture));
+          fail($sformatf("word %08h of abandoned picture %0d after the reset", coef_data, picture));
         end else begin
           want = expected[coef_start[picture] + position];
           if ({coef_last, coef_data} !== want) begin
@@ -118,7 +174,7 @@ module tb_coef_sink (
             end
             // Hold ready low from the header of the last macroblock of a picture
             if (position + 259 >= coef_count[picture] && hold_cycles > 0) begin
-              hold = hold_cycles;
+              stall = hold_cycles;
               $display("[%0t] coef: ready low for %0d cycles from the last header of picture %0d", $realtime,
                        hold_cycles, picture);
             end
@@ -135,7 +191,7 @@ module tb_coef_sink (
 
           // Hold it low again with only the last word of the picture left
           if (position + 1 == coef_count[picture] && hold_cycles > 0) begin
-            hold = hold_cycles;
+            stall = hold_cycles;
             $display("[%0t] coef: ready low for %0d cycles before the last word of picture %0d", $realtime,
                      hold_cycles, picture);
           end
@@ -148,8 +204,10 @@ module tb_coef_sink (
       end
 
       // READY PATTERN
-      if (hold > 0) begin
-        hold = hold - 1;
+      if (hold) begin
+        coef_ready <= 1'b0;
+      end else if (stall > 0) begin
+        stall = stall - 1;
         coef_ready <= 1'b0;
       end else if (ready_mode == 0) begin
         coef_ready <= 1'b1;

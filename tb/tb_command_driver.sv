@@ -10,6 +10,9 @@ module tb_command_driver (
   input  int          gap_percent,
   input  int          reset_kind,
   input  int          resume_index,
+  input  int          pause_index,
+  input  logic        resume,
+  input  logic        replay_matrices,
   input  int          picture_count,
   input  int          picture_word [8],
   input  int          seed,
@@ -19,15 +22,20 @@ module tb_command_driver (
   input  logic        cmd_ready,
   output logic [31:0] cmd_data,
   output int          pictures_accepted,
+  output logic        paused,
   output logic        finished
 );
 
   import tb_package::*;
 
+  localparam int OPCODE_MATRIX = 2;
+  localparam int MATRIX_WORDS = 65;
+
   logic [31:0] words [4096];
   logic [31:0] random_state;
   int          index;
   logic        taken;
+  logic        replaying;
 
   // Transfers are sampled on the rising edge and the port is driven on the
   // falling edge, so the block never sees a change at its own sampling edge.
@@ -35,19 +43,51 @@ module tb_command_driver (
     if (cmd_valid && cmd_ready && core_rst_n) begin
       taken = 1'b1;
       for (int p = 0; p < picture_count; p++) begin
-        if (picture_word[p] == index) begin
+        if (picture_word[p] == index && !replaying) begin
           pictures_accepted <= p + 1;
         end
       end
     end
   end
 
+  task automatic offer(input logic [31:0] word);
+    cmd_data = word;
+    cmd_valid = 1'b1;
+    taken = 1'b0;
+    do begin
+      @(negedge core_clk);
+    end while (!taken);
+    cmd_valid = 1'b0;
+  endtask
+
+  // WQM keeps its matrices through a core reset, but they must be reloaded
+  // before they are relied on, so every MATRIX packet sent so far goes again.
+  task automatic replay();
+    int first;
+    first = 0;
+    replaying = 1'b1;
+    while (first < index) begin
+      if (int'(words[first][31:28]) == OPCODE_MATRIX) begin
+        for (int k = 0; k < MATRIX_WORDS; k++) begin
+          offer(words[first + k]);
+        end
+        first = first + MATRIX_WORDS;
+      end else begin
+        first = first + 1;
+      end
+    end
+    replaying = 1'b0;
+    $display("[%0t] command driver: matrices sent again after the core reset", $realtime);
+  endtask
+
   initial begin
     cmd_valid = 1'b0;
     cmd_data = '0;
     pictures_accepted = 0;
     finished = 1'b0;
+    paused = 1'b0;
     taken = 1'b0;
+    replaying = 1'b0;
     index = 0;
     wait (loaded);
     $readmemh({case_directory(), "/commands.hex"}, words);
@@ -71,6 +111,14 @@ module tb_command_driver (
       end
       if (reset_kind != 0 && index == resume_index) begin
         wait (reset_released);
+      end
+      if (index == pause_index && !resume) begin
+        paused = 1'b1;
+        wait (resume);
+        paused = 1'b0;
+        if (replay_matrices) begin
+          replay();
+        end
       end
 
       cmd_data = words[index];

@@ -4,6 +4,8 @@
 module tb_frame_store (
   input  logic        fs_clk,
   input  logic        fs_rst_n,
+  input  logic        core_rst_n,
+  input  int          crossing,
   input  logic        loaded,
   input  int          pictures_accepted,
   input  int          picture_width [8],
@@ -14,7 +16,10 @@ module tb_frame_store (
   input  int          reset_kind,
   input  int          reset_beat,
   input  int          reset_after_words,
+  input  int          cut_beats,
   input  int          words_checked,
+  input  logic        packet_open,
+  input  logic        hold_requests,
   input  int          seed,
   input  longint      core_cycle,
   input  logic        req_valid,
@@ -36,6 +41,8 @@ module tb_frame_store (
   localparam int ROWS = 64;
   localparam int WORDS = 16;
   localparam int PLANES = 9;
+  localparam int RESET_FS = 2;
+  localparam logic [31:0] FIRST_REQUEST = {2'd0, 2'd0, 10'd0, 10'd0, 2'd1, 6'd15};
 
   logic [63:0] frames [PLANES*ROWS*WORDS];
 
@@ -51,6 +58,11 @@ module tb_frame_store (
   int          beat_count;
   longint      fs_cycle;
   logic [31:0] random_state;
+  logic        expect_first;
+  logic        announce_first;
+  int          held_requests;
+  int          old_beats;
+  int          core_countdown;
 
   function automatic logic chance(input int percent);
     random_state = next_random(random_state);
@@ -75,6 +87,11 @@ module tb_frame_store (
     column = int'(word[27:18]) / 8 + index % words_wide;
     return frames[((picture * 3 + plane) * ROWS + row) * WORDS + column];
   endfunction
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    $display("BENCH FAIL [%0t] frame store: %s", $realtime, text);
+  endtask
 
   // Requests of the previous picture may still be in flight when the next
   // PICTURE packet is taken, so the larger of the two sizes is allowed.
@@ -102,9 +119,7 @@ module tb_frame_store (
     if (word[31:30] == 2'd3 || plane > 2 || x % 8 != 0
         || x + 8 * (int'(word[7:6]) + 1) > plane_width
         || y + int'(word[5:0]) + 1 > 16 * height_mb) begin
-      $display("BENCH FAIL [%0t] request %08h has a bad field or leaves the %0dx%0d picture",
-               $realtime, word, width_mb, height_mb);
-      errors = errors + 1;
+      fail($sformatf("request %08h has a bad field or leaves the %0dx%0d picture", word, width_mb, height_mb));
     end
   endtask
 
@@ -127,6 +142,11 @@ module tb_frame_store (
     beat = 0;
     beat_count = 0;
     reset_trigger = 1'b0;
+    expect_first = 1'b1;
+    announce_first = 1'b0;
+    held_requests = 0;
+    old_beats = 0;
+    core_countdown = 0;
     req_ready = 1'b0;
     fill_valid = 1'b0;
     fill_data = '0;
@@ -141,6 +161,25 @@ module tb_frame_store (
     random_state = 32'h9e3779b9 ^ seed;
   end
 
+  // A core reset reaches the fs side after the crossing. Only a pin fall
+  // after its first release counts.
+  logic core_released = 1'b0;
+  logic fs_released = 1'b0;
+
+  always @(posedge core_rst_n) begin
+    core_released = 1'b1;
+  end
+
+  always @(posedge fs_rst_n) begin
+    fs_released = 1'b1;
+  end
+
+  always @(negedge core_rst_n) begin
+    if (core_released) begin
+      core_countdown = crossing;
+    end
+  end
+
   // REQUESTS AND REPLIES
   always @(posedge fs_clk or negedge fs_rst_n) begin
     if (!fs_rst_n) begin
@@ -149,21 +188,48 @@ module tb_frame_store (
       replying = 1'b0;
       beat = 0;
       beats_owed = 0;
+      expect_first = 1'b1;
+      announce_first = fs_released;
+      held_requests = 0;
+      old_beats = 0;
+      core_countdown = 0;
       req_ready <= 1'b0;
       fill_valid <= 1'b0;
       fill_data <= '0;
     end else begin
       fs_cycle = fs_cycle + 1;
 
+      // After a reset the first new request opens a picture. After a core
+      // reset it may only follow the request held across the reset and the
+      // beats owed for every request before it.
       if (req_valid && req_ready) begin
         request_t entry;
         check_request(req_data);
+        if (held_requests > 0) begin
+          held_requests = held_requests - 1;
+          old_beats = old_beats + request_beats(req_data);
+          $display("[%0t] frame store: request %08h held across the core reset taken, %0d beats owed from before it",
+                   $realtime, req_data, old_beats);
+        end else begin
+          if (old_beats > 0) begin
+            fail($sformatf("request %08h offered while %0d beats of requests from before the core reset are owed",
+                           req_data, old_beats));
+          end
+          if (expect_first && req_data != FIRST_REQUEST) begin
+            fail($sformatf("first request after a reset is %08h, expected %08h", req_data, FIRST_REQUEST));
+          end
+          if (expect_first && announce_first) begin
+            $display("[%0t] frame store: first request after the reset, %08h", $realtime, req_data);
+          end
+          expect_first = 1'b0;
+          announce_first = 1'b0;
+        end
         entry.word = req_data;
         entry.due = fs_cycle + longint'(latency);
         queue.push_back(entry);
         requests_taken = requests_taken + 1;
       end
-      req_ready <= !chance(request_stall);
+      req_ready <= !chance(request_stall) && !hold_requests;
 
       if (fill_valid && fill_ready) begin
         int picture;
@@ -173,6 +239,12 @@ module tb_frame_store (
         picture = int'(active.word[31:30]);
         plane = int'(active.word[29:28]);
         beats_sent = beats_sent + 1;
+        if (old_beats > 0) begin
+          old_beats = old_beats - 1;
+          if (old_beats == 0) begin
+            $display("[%0t] frame store: last beat owed from before the core reset sent", $realtime);
+          end
+        end
 
         // Arrival time of the last current-picture beat of each macroblock
         if (picture == 0) begin
@@ -181,11 +253,11 @@ module tb_frame_store (
           last_current_beat[(row / 16) * 8 + column / (plane == 0 ? 16 : 8)] = core_cycle;
         end
 
-        if (reset_kind != 0 && !reset_trigger && picture != 0 && words_checked >= reset_after_words
-            && beat + 1 == reset_beat && beat_count >= 2 * reset_beat) begin
+        if (reset_kind == RESET_FS && !reset_trigger && words_checked >= reset_after_words
+            && beat + 1 == reset_beat && beat_count == cut_beats && packet_open) begin
           reset_trigger = 1'b1;
-          $display("[%0t] frame store: beat %0d of %0d for request %08h taken, reset follows",
-                   $realtime, beat + 1, beat_count, active.word);
+          $display("[%0t] frame store: beat %0d of %0d for request %08h taken, %0d beats owed, reset follows",
+                   $realtime, beat + 1, beat_count, active.word, owed() - 1);
         end
 
         beat = beat + 1;
@@ -208,6 +280,18 @@ module tb_frame_store (
         fill_data <= beat_data(active.word, beat);
       end else begin
         fill_valid <= 1'b0;
+      end
+
+      if (core_countdown > 0) begin
+        core_countdown = core_countdown - 1;
+        if (core_countdown == 0 && !core_rst_n) begin
+          expect_first = 1'b1;
+          announce_first = 1'b1;
+          held_requests = req_valid && !req_ready ? 1 : 0;
+          old_beats = owed();
+          $display("[%0t] frame store: core reset reached the port with %0d beats owed%s", $realtime, old_beats,
+                   held_requests > 0 ? $sformatf(" and request %08h held", req_data) : "");
+        end
       end
 
       beats_owed = owed();
