@@ -145,3 +145,73 @@ counts, window geometry, the 14-bit coarse accumulator, macro area
 edge, Metal2), SRAM read paths with a register at the pins, port budgets,
 pin counts per edge (168 west, 71 east, 18 south), low-delay latency and
 an idle ratio near 10% from the library's clock-pin energies.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, with nothing run,
+gave five reset cases. Each now has a directed test in the bench. Only the
+first needed a change to the design. The others held as the plan stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - ``recon_data`` carries no framing, so the frame store places beats
+       by counting. A core-only reset after 20 beats of a macroblock
+       leaves it expecting 44 more, and the next picture's beats land
+       44 places off. An fs-only reset in mid-packet leaves the VLC with
+       no ``coef_last``, and it joins the cut packet to the next one.
+     - high
+     - New port ``recon_first``, high on beat 0 of each picture's first
+       macroblock. After an abandon with a packet open, one abort word
+       (bits 31:30 = 3, ``coef_last`` high) closes the packet. The VLC
+       is reset with ``core_rst_n``.
+     - bench ``core_reset`` (reset after beat 20 of a macroblock, the
+       recon sink counting from ``recon_first`` only) and ``fs_reset``
+       (abort word checked); both pass
+   * - R15
+     - After a core-only reset the fs halves of the request and
+       reconstruction FIFOs keep their pointers and send stale words, and
+       a plain flush can withdraw a word that is waiting for ready.
+     - high
+     - None needed. The fs read halves clear on the synchronized core
+       reset, the write pointer reaches them one stage later than that
+       flag, and a word already in the port register stays until taken.
+     - bench ``core_reset`` with ``req_valid`` and ``recon_valid`` held
+       across the reset, ``sizes`` with a core reset while idle, and
+       handshake assertions on every output; all pass
+   * - R16
+     - The owed-beat count drops the new picture's fill beats after a
+       core-only reset when the frame store is slow, and the block hangs.
+     - high
+     - None needed. Drop mode lets a request already offered complete and
+       offers no new one until the owed count is zero.
+     - bench ``core_reset`` with an answer latency of 1,000 cycles; the
+       frame store model fails on a request offered while old beats are
+       owed; passes
+   * - R17
+     - Nothing states that the frame-store controller forgets its
+       requests on ``fs_rst_n``. If it does not, 50 old beats answer the
+       next request and every later transfer is displaced.
+     - medium
+     - The interface and the integration notes require the controller to
+       be reset with ``fs_rst_n`` for this block's requests, fill and
+       reconstruction count.
+     - bench ``fs_reset`` cuts an 80-beat fetch after 21 beats, with the
+       frame store model reset by ``fs_rst_n``; passes
+   * - R18
+     - An fs reset while the unit gates are closed cannot flush core FIFO
+       pointers that need a clock edge, so stale requests follow.
+     - high
+     - None needed. The FIFO pointers and the flush flag are on the
+       ungated ``core_clk``, and the abandon resets the stage units
+       asynchronously.
+     - bench ``qscale`` with an fs reset while idle and the bench checks
+       that nothing is offered before the next PICTURE packet; passes

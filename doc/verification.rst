@@ -93,7 +93,18 @@ Checks
 - Every word on ``coef_data`` and its ``coef_last`` equals the next expected
   word. A mismatch is printed with the picture, the macroblock and the word
   index.
-- Every beat on ``recon_data`` equals the next expected beat.
+- Every beat on ``recon_data`` equals the next expected beat. The
+  reconstruction sink places beats as a frame store does, by their count
+  since the last ``recon_first``, and never restarts at a picture boundary
+  that the bench knows from its own stimulus. ``recon_first`` must be high
+  on the first beat of each picture and on no other.
+- A packet on ``coef_data`` is closed by its last word or, after an fs
+  reset, by exactly one abort word (``c0000000`` with ``coef_last``). An
+  abort word with no fs reset or no open packet fails, and so does a header
+  while a packet is open.
+- After any reset the first request is the luma of macroblock 0. After a
+  core reset, no new request may be offered while beats of earlier
+  requests are still owed.
 - No word or beat arrives after the expected streams end, during a tail of
   idle cycles at the end of every run.
 - Once ``coef_valid``, ``req_valid`` or ``recon_valid`` is high, it stays
@@ -155,9 +166,10 @@ Runs
      - P 3x2, I 3x1, B 2x1
      - a new quantiser_scale_code on every macroblock, both ``q_scale_type``
        values, ``intra_dc_precision`` 3, pictures of other sizes, command
-       words with random gaps
+       words with random gaps; an fs reset while the block is idle between
+       pictures (``+idle_reset=fs``)
      - 40, none
-     - 
+     - R18
    * - ``edges``
      - B 4x3
      - coarse winners on all four corners of the grid in both references,
@@ -175,16 +187,19 @@ Runs
      - R2, R5
    * - ``core_reset``
      - P 3x2 abandoned, P 3x2
-     - ``core_rst_n`` for 20 cycles in mid-strip and mid-picture; the owed
-       beats are dropped and the next picture is exact
-     - 24, none
-     - R1
+     - ``core_rst_n`` for 20 cycles in mid-strip, after beat 20 of a
+       macroblock, with a request and a beat held on their ports across
+       it; the owed beats are dropped and the next picture is exact
+     - 1,000, none
+     - R1, R14, R15, R16
    * - ``fs_reset``
-     - B 3x2 abandoned, P 3x2
-     - ``fs_rst_n`` for 20 cycles at the same point; the frame store drops
-       its requests and the next picture is exact without a matrix reload
+     - B 4x3 abandoned, P 4x3
+     - ``fs_rst_n`` for 20 cycles after beat 21 of an 80-beat fetch, with a
+       coefficient packet open; one abort word closes it, the frame store
+       drops its requests and the next picture is exact without a matrix
+       reload
      - 24, none
-     - R1
+     - R1, R14, R17
    * - ``idle``
      - none
      - no output moves and no valid rises for 3,000 cycles after reset; the
@@ -201,16 +216,22 @@ Runs
    * - ``sizes``
      - I 1x1, B 1x1, P 1x3, B 5x1
      - pictures one macroblock wide or high, where the window is clipped on
-       both sides; requests checked against the picture size
+       both sides; requests checked against the picture size; a core reset
+       while the block is idle before the fourth picture
+       (``+idle_reset=core``)
      - 40, none
-     - R3
+     - R3, R15
 
 Resets
 ------
 
-In the two reset runs the frame store applies the reset once the first 300
-output words have been checked, after it has sent beat 21 of the next
-reference reply of at least 42 beats. The reset then falls in the middle of
+In the two mid-traffic reset runs the frame store applies the reset once
+the first 300 output words have been checked, after it has sent beat 21
+of the next reference reply of at least 42 beats (80 in ``fs_reset``). In
+``core_reset`` the frame store answers 1,000 cycles after each request,
+well beyond the time the core takes to restart and ask for the next
+picture, so old beats are still owed when the first new request is
+ready. The reset then falls in the middle of
 a strip while coefficient words and reconstruction beats are flowing. It is
 held for 20 cycles of its own clock, over the 8 cycles of the slower clock
 that the interface document asks for. The command driver drops the words of
@@ -224,6 +245,12 @@ and every one of them must match. No word of it may appear after a core
 reset, and no beat of it after an fs reset or after a core reset has
 crossed. The expected streams switch to the next picture when its PICTURE
 packet is taken, and that picture must then come out whole and exact.
+
+In the two idle reset runs the reset comes between pictures, once every
+stream has drained and the unit clock gates are closed, with the FIFO
+pointers away from zero. Nothing may be offered on any output after it
+until the next PICTURE packet is taken, and the next picture must be
+exact.
 
 A reset pin that powers up high falls at time zero, so the sinks count a
 fall only after the pin has once been released. The frame store offers

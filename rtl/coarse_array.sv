@@ -3,6 +3,8 @@ module coarse_array #(
   parameter int PE_COUNT = 24
 ) (
   input  logic            clk,
+  input  logic            free_clk,       // core_clk ahead of the unit gate
+  input  logic            unit_enable,    // enable of the unit gate
   input  logic            rst_n,
   input  logic            scan_en,
 
@@ -565,8 +567,8 @@ module coarse_array #(
     assign write_b = b_land_write && b_tag_write == 5'(s);
 
     clock_gate u_gate_slot (
-      .clk         (clk),
-      .enable      (write_a || write_b),
+      .clk         (free_clk),
+      .enable      (unit_enable && (write_a || write_b)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -589,15 +591,15 @@ module coarse_array #(
     logic [31:0] tail_word;
 
     clock_gate u_gate_cur (
-      .clk         (clk),
-      .enable      (b_land_write && b_tag_write == 5'(16 + half)),
+      .clk         (free_clk),
+      .enable      (unit_enable && b_land_write && b_tag_write == 5'(16 + half)),
       .test_enable (scan_en),
       .gated_clk   (cur_clk)
     );
 
     clock_gate u_gate_tail (
-      .clk         (clk),
-      .enable      (b_land_write && b_tag_write == 5'(18 + half)),
+      .clk         (free_clk),
+      .enable      (unit_enable && b_land_write && b_tag_write == 5'(18 + half)),
       .test_enable (scan_en),
       .gated_clk   (tail_clk)
     );
@@ -637,9 +639,13 @@ module coarse_array #(
   assign transfer = phase == PHASE_RUN && array_step == 3'd7 && ready && !flush_entry;
   assign array_enable = start || (phase == PHASE_RUN && (array_step != 3'd7 || ready || flush_entry)) || phase == PHASE_FLUSH;
 
+  // The gates inside the array take the clock ahead of the unit gate, with
+  // the unit's enable folded into their own. That gives the same edges as a
+  // gate behind the unit gate, and keeps the array's clock branches one gate
+  // shallower, which the insertion-delay limit needs.
   clock_gate u_gate_array (
-    .clk         (clk),
-    .enable      (array_enable),
+    .clk         (free_clk),
+    .enable      (unit_enable && array_enable),
     .test_enable (scan_en),
     .gated_clk   (array_clk)
   );

@@ -559,6 +559,8 @@ module me_transform (
   // COARSE SEARCH
   coarse_array u_coarse_array (
     .clk             (coarse_array_clk),
+    .free_clk        (core_clk),
+    .unit_enable     (coarse_clock_enable),
     .rst_n           (unit_rst_n),
     .scan_en         (scan_en),
     .start           (coarse_start),

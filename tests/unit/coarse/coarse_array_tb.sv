@@ -48,6 +48,8 @@ module coarse_array_tb;
 
   coarse_array #(.PE_COUNT(PE_COUNT)) dut (
     .clk             (clk),
+    .free_clk        (clk),
+    .unit_enable     (1'b1),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .start           (start),
