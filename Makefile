@@ -23,7 +23,7 @@ STAGE_ENV = DESIGN=$(DESIGN) RESULTS=$(BUILD) SETUP_DIR=$(SETUP) SDC=$(FLOW_SDC)
 RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
 SETUP_FILES = $(SETUP)/sg13g2_tech.lef $(SETUP)/tracks.tcl $(SETUP)/dont_use.txt \
-  $(SETUP)/clock_cells.txt $(SETUP)/logic_cells.txt $(SETUP)/layer_rc.tcl
+  $(SETUP)/clock_cells.txt $(SETUP)/logic_cells.txt $(SETUP)/layer_rc.tcl $(SETUP)/layer_rc_global_route.tcl
 VIEW_INPUTS = flow/read_views.tcl $(SETUP_FILES)
 
 # A stage reruns when the content of its inputs, or a setting it takes, changes.
@@ -35,8 +35,8 @@ define content_hash
 endef
 
 .PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
-  check-floorplan check-floorplan-fails cts global_route route final gds final-image check-clock check-clock-fails \
-  views signoff clean FORCE
+  check-floorplan check-floorplan-fails cts global_route route eco final gds final-image check-clock check-clock-fails \
+  views power-sources signoff clean FORCE
 
 setup: $(SETUP)/check.txt
 synth: $(BUILD)/1_synth.v
@@ -47,6 +47,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -106,7 +107,7 @@ $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sha
 
 # DETAILED PLACEMENT WITH REPAIR
 $(BUILD)/5_place.sha: FORCE | $(BUILD)/4_gpl.odb
-	$(call content_hash,$(BUILD)/4_gpl.odb flow/place.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/4_gpl.odb flow/place.tcl flow/clock_gates.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 	$(RUN_OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
@@ -132,9 +133,17 @@ $(BUILD)/8_route.sha: FORCE | $(BUILD)/7_grt.odb
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 	$(RUN_OPENROAD) -log $(BUILD)/8_route.log flow/route.tcl
 
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/9_eco.sha: FORCE | $(BUILD)/8_route.odb
+	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
+	EXTRACT_STAGE=8_route $(RUN_OPENROAD) -log $(BUILD)/8_route_extract.log flow/extract.tcl
+	$(RUN_OPENROAD) -log $(BUILD)/9_eco.log flow/eco.tcl
+
 # FILL AND FINAL DATABASE
-$(BUILD)/6_final.sha: FORCE | $(BUILD)/8_route.odb
-	$(call content_hash,$(BUILD)/8_route.odb flow/final.tcl $(VIEW_INPUTS),$(NUM_THREADS))
+$(BUILD)/6_final.sha: FORCE | $(BUILD)/9_eco.odb
+	$(call content_hash,$(BUILD)/9_eco.odb flow/final.tcl $(VIEW_INPUTS),$(NUM_THREADS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def &: $(BUILD)/6_final.sha
 	$(RUN_OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl
@@ -238,11 +247,25 @@ check-idle-power: $(BUILD)/6_final.odb
 check-rc: $(BUILD)/6_final.odb $(BUILD)/7_grt.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/rc_correlation.py
 
+# Metal3 taken 20% over its generated value must fail the layer target.
+check-rc-fails: $(BUILD)/6_final.odb $(BUILD)/7_grt.odb
+	$(PYTHON) tests/cases/layer_rc_scaled.py $(SETUP)/layer_rc.tcl Metal3 1.2 build/rc_scaled/layer_rc.tcl
+	! LAYER_RC=build/rc_scaled/layer_rc.tcl REPORT=build/rc_scaled/rc_correlation.rpt \
+	  $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/rc_correlation.py
+	grep -q '^FAIL Metal3' build/rc_scaled/rc_correlation.rpt
+
 check-margins: $(BUILD)/6_final.odb
 	$(STAGE_ENV) $(PYTHON) scripts/stage_margins.py
 
+# The clock-tree margin claimed 300 ps tighter than measured must fail.
+check-margins-fails: $(BUILD)/6_final.odb
+	$(PYTHON) tests/cases/margins_tightened.py doc/stage_margins.csv "clock tree" 0.3 build/margins_tightened/stage_margins.csv
+	! MARGINS=build/margins_tightened/stage_margins.csv REPORT=build/margins_tightened/stage_margins.rpt \
+	  $(STAGE_ENV) $(PYTHON) scripts/stage_margins.py
+	grep -q '^FAIL .* met the clock tree margin' build/margins_tightened/stage_margins.rpt
+
 OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
-  check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-margins
+  check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-rc-fails check-margins check-margins-fails
 
 # SIGN-OFF
 # The command runs first, so that the clock check reads its parasitics. Every
@@ -251,8 +274,34 @@ signoff: $(BUILD)/6_final.gds
 	-signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) -k $(OWN_CHECKS)
 
-views:
-	@echo "$@ is not written yet" && false
+# IR FEED POINTS
+# Where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The
+# file is committed, since the grid is fixed with the floorplan.
+power-sources: $(BUILD)/3_pdn.odb scripts/power_sources.py
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/power_sources.py $< signoff/$(DESIGN).power.toml
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own, with one corner loaded.
+VIEWS ?= build/views
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+RUN_VIEW = $(STAGE_ENV) VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=abstract CORNERS=slow $(RUN_VIEW) -log $(VIEWS)/abstract.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
+	VIEW=$* CORNERS="slow fast" $(RUN_VIEW) -log $(VIEWS)/$*_sdc.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
+	VIEW=$* CORNERS=$* $(RUN_VIEW) -log $(VIEWS)/$*_lib.log flow/views.tcl
 
 clean:
 	rm -rf $(BUILD) $(SETUP)

@@ -34,9 +34,13 @@ if {$sdc_hold_test_inputs} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing model is written without the drivers, because the
+# chip's own drivers replace them there.
+if {![info exists sdc_port_drivers] || $sdc_port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
-set_load 0.030 [get_ports {fill_ready req_valid req_data* recon_valid recon_data*}]
+set_load 0.030 [get_ports {fill_ready req_valid req_data* recon_valid recon_data* recon_first}]
 set_max_fanout 8 [current_design]
 
 # EAST PORTS ON CORE_CLK
@@ -56,7 +60,7 @@ set_output_delay {*}$core_outside -min 0.0 $east_outputs
 # WEST PORTS ON FS_CLK
 set fs_outside [at_mean_arrival fs_clk]
 set west_inputs [get_ports {fill_valid fill_data* req_ready recon_ready}]
-set west_outputs [get_ports {fill_ready req_valid req_data* recon_valid recon_data*}]
+set west_outputs [get_ports {fill_ready req_valid req_data* recon_valid recon_data* recon_first}]
 if {$sdc_mode eq "func"} {
   set west_delay 5.1
 } else {

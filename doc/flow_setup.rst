@@ -62,42 +62,127 @@ latch through scan stitching, which is why they appear in
 Layer RC
 --------
 
-For each signal layer, ``make_layer_rc.py`` reads the width and pitch from
-the technology LEF and the capacitance table of that layer between its
-neighbours (``OVER n-1 UNDER n+1``) from the OpenRCX rules. The
-capacitance per micron is twice the per-side value (coupling plus fringe),
-taken half at minimum spacing and half at one track further out, that is
-with half of the neighbour tracks occupied. The resistance is the rules'
-own (``RESOVER``), and each via takes the LEF's cut resistance.
+``make_layer_rc.py`` takes the capacitance of each signal layer from the
+OpenRCX rules in the context that a routed wire on that layer actually has,
+so that the estimate and the extraction read the same tables. Width and
+pitch come from the technology LEF. For each side of a wire the rules give
+coupling plus fringe against the spacing to the nearest wire on the same
+layer, in a table chosen by the nearest metal below (or the substrate) and
+above (or none). The script weights these values by the shares in the
+table that follows, adds both sides and multiplies by the ratio of drawn to
+centre-line length. A side with no neighbour within six tracks takes the
+widest spacing of the rules (2.52 um).
+
+We measured the shares on the first full route of me_transform (flow at
+commit 0e198dc) along the centre line of every signal wire in its preferred
+direction. The context is everything OpenRCX sees: signal wires, power
+straps and via stacks, and the pins and obstructions of the cells and
+SRAMs. A routed wire that crosses below or above counts over its width plus
+0.1 um on each side, because the rules treat the metal below or above as a
+full plane and the fringe field reaches past a crossing wire's edges. With
+the drawn width alone the model is 5% below OpenRCX on the Metal4 wires of
+that route, compared shape by shape, and with 0.1 um every layer is within
+3%.
+
+The drawn length matters because every routed segment is drawn half a wire
+width past its end points and OpenRCX extracts the whole shape, while the
+estimates count centre lines. Metal2 segments average 4.2 um, so Metal2
+gains 4.8%.
+
+.. list-table:: Routed context, first full route of me_transform
+   :header-rows: 1
+
+   * - layer
+     - nearest neighbour one track away
+     - no neighbour within six tracks
+     - metal below
+     - metal above
+     - drawn over centre-line length
+   * - Metal2
+     - 25.8%
+     - 19.3%
+     - 32.3%
+     - 39.6%
+     - 1.048
+   * - Metal3
+     - 35.4%
+     - 12.7%
+     - 38.9%
+     - 17.1%
+     - 1.018
+   * - Metal4
+     - 19.7%
+     - 50.1%
+     - 63.7%
+     - 4.6%
+     - 1.004
+   * - Metal5
+     - 41.2%
+     - 31.9%
+     - 62.8%
+     - 5.8%
+     - 1.002
+
+The neighbour shares are per side of the wire. ``make_layer_rc.py`` holds
+the full distribution (one to six tracks) and the split of the metal below
+and above by layer. Metal1 carries no routed wire, because every pin is
+reached by a via, so it keeps the former assumption of half the neighbour
+tracks occupied with Metal2 above. The resistance is the rules' own
+(``RESOVER``), which is also what OpenRCX gives the routed wires
+(0.44 ohm/um on Metal2 to Metal5). Each via takes the LEF's cut resistance.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
      - capacitance (fF/um)
+     - previous value (fF/um)
+     - OpenRCX average, first full route (fF/um)
      - resistance (ohm/um)
    * - Metal1
      - 0.179
+     - 0.179
+     - 
      - 0.688
    * - Metal2
+     - 0.152
      - 0.207
+     - 0.148
      - 0.440
    * - Metal3
+     - 0.166
      - 0.224
+     - 0.168
      - 0.440
    * - Metal4
+     - 0.121
      - 0.208
+     - 0.124
      - 0.440
    * - Metal5
+     - 0.164
      - 0.210
+     - 0.164
      - 0.440
    * - Via1 to Via4
      - 
+     - 
+     - 
      - 20 ohm a cut
+
+On the first full route these values estimate each layer within 3% of
+OpenRCX (Metal2 +2.7%, Metal3 -1.0%, Metal4 -2.8%, Metal5 +0.1%). That is
+the run the shares come from, so the next routed run is the first
+independent test. The correlation figures in the next section were taken
+with the previous values.
 
 Placement and clock-tree estimates use the average of Metal2 to Metal5 for
 signals and of Metal3 to Metal5 for clocks (``set_wire_rc``). After global
-routing, every segment takes its own layer's values.
+routing, every segment takes its own layer's values. The global-route
+estimate also draws a wire from every pin to the centre of its gcell
+(7.2 um square) on Metal2. On the first full route those wires add 904 mm
+to the 1,232 mm of Metal2 in the global route, against 1,300 mm of routed
+Metal2, and the values above do not correct for them.
 
 Correlation with OpenRCX
 ------------------------

@@ -291,10 +291,10 @@ equivalent is replaced by another draw.
      - bar
    * - all modules
      - 30
-     - 27
-     - 3
+     - 28
      - 2
-     - 90%
+     - 2
+     - 93%
      - 85%
    * - control logic
      - 20
@@ -304,7 +304,8 @@ equivalent is replaced by another draw.
      - 95%
      - 70%
 
-The prover runs out of time on the four survivors. We worked each of them
+The RTL changes for ``recon_first`` and the abort word changed the draw.
+The prover runs out of time on its three survivors. We worked each of them
 through against the specification, and none can change a port under any
 input, so stronger vectors or checks cannot catch them. They stay as
 weaknesses of the draw. The testbench is not changed for them, and it does
@@ -316,16 +317,8 @@ not look inside the design to find them.
    * - mutant
      - change
      - why no port sees it
-   * - 16
-     - ``rtl/refine_lanes.sv`` line 70, bit 0 of the ninth top tap stuck at
-       1 where tap d of lane 7 is chosen without a vertical half-pel
-     - With the vertical flag low, tap c equals tap a and tap d equals tap
-       b, so the lane sums 2a + 2b + 2. The mutant adds 1 to this even sum
-       when b is even, which never changes the sum shifted right by two.
-       The prediction, the SADs and the winner stay the same for every pair
-       of pixels.
    * - 17
-     - ``rtl/mb_sequencer.sv`` line 524, ``refine_busy`` stuck at 0 in the
+     - ``rtl/mb_sequencer.sv`` line 526, ``refine_busy`` stuck at 0 in the
        enable of the refine gate
      - The refine's ``busy`` is high from the cycle after ``start`` until
        ``done`` rises, and ``refine_active`` from the cycle before
@@ -340,7 +333,7 @@ not look inside the design to find them.
        a window word only in the cycle after its granted read, so the extra
        reads reach nothing that is used. The cost is power. The check sets
        such reads aside, but its analysis does not finish on this design.
-   * - 99
+   * - 100
      - ``rtl/quantizer.sv`` line 146, ``active`` stuck at 1 in
        ``coefficient_ready``
      - Ready then also rises before the first ``start`` and after a unit

@@ -38,6 +38,28 @@ foreach gate [$block getInsts] {
   $root setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
 }
 
+# CLOCK ROOTS
+# The constraints drive each clock port with sg13g2_buf_4, which would
+# otherwise drive the long wire to the tree's root buffer amid the sinks.
+# The root buffer moves beside the pin and drives that wire itself.
+set core [$block getCoreArea]
+set inside [ord::microns_to_dbu 10.0]
+foreach clock_port {core_clk fs_clk} {
+  set port [$block findBTerm $clock_port]
+  set loads [[$port getNet] getITerms]
+  lassign [$port getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + $inside), [$core xMax] - $inside)}]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+    $first setLocation $x $y
+  } else {
+    puts "$clock_port drives [llength $loads] pins: [lmap load $loads {[$load getInst] getName}]"
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$port getNet] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
+  }
+}
+
 # CLOCK FANOUT
 # The roots of the small FIFO trees come out with 16 loads. Their loads are
 # split, from west to east, between new buffers of 8 loads each.

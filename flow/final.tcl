@@ -1,5 +1,5 @@
 source flow/read_views.tcl
-read_db $::env(RESULTS)/8_route.odb
+read_db $::env(RESULTS)/9_eco.odb
 
 # FILL
 # Plain fill cells only, because the kit's decap cells break M1.b beside

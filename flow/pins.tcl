@@ -13,7 +13,7 @@ place_pin -pin_name core_rst_n -layer Metal3 -location [list $die_right [expr {$
 set west_low [expr {$dec_y - 150.0}]
 set west_high [expr {$dec_y + $dec_height + 150.0}]
 set_io_pin_constraint -pin_names [get_ports {fill_valid fill_ready fill_data*}] -region left:$west_low-[expr {$middle - 20.0}]
-set_io_pin_constraint -pin_names [get_ports {req_valid req_ready req_data* recon_valid recon_ready recon_data*}] \
+set_io_pin_constraint -pin_names [get_ports {req_valid req_ready req_data* recon_valid recon_ready recon_data* recon_first}] \
   -region left:[expr {$middle + 10.0}]-$west_high
 
 # EAST EDGE

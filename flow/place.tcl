@@ -5,6 +5,7 @@ source $::env(SETUP_DIR)/layer_rc.tcl
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
 set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "\n"]
+source flow/clock_gates.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

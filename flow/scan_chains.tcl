@@ -79,7 +79,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set clock_net [[$inst findITerm CLK] getNet]
     if {$previous_clock ne "" && $domain != $previous_domain} {
       # The lockup latch is open while the launching clock is low, which
-      # holds the bit for half a period across the change of clock.
+      # holds the bit for half a period across the change of clock. It sits
+      # beside the launching flop, among the other sinks of its clock net.
       set name "scan_lockup_$chain"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
@@ -90,7 +91,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $previous_net
       set previous_net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $previous_net
-      lassign [$inst getLocation] x y
+      lassign [$previous_inst getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
       $tie setLocation $x $y
@@ -101,6 +102,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [[$inst findITerm Q] getNet]
     set previous_clock $clock_net
     set previous_domain $domain
+    set previous_inst $inst
   }
 
   # The scan output takes the last Q in place of the tie cell of the RTL,
@@ -136,4 +138,43 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbNet_destroy $tie_net
   }
   puts "scan chain $chain: $length flops"
+}
+
+# SCAN PORT BUFFERS
+# The port buffers were placed before the chains existed, when the scan
+# inputs had no load and the scan outputs a tie cell, so most chain ports
+# still meet a flop directly. Each gets a buffer at its pin.
+set buffer_master [$db findMaster sg13g2_buf_4]
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]_buffer
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffered_net [odb::dbNet_create $block ${name}_net]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+  } else {
+    $port disconnect
+    $port connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 5.0]}]
+  $buffer setPlacementStatus PLACED
+  puts "scan port buffer: $name"
 }

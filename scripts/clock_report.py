@@ -56,6 +56,7 @@ if spef_paths:
         design.evalTclString(f"read_spef -corner {corner} {path}")
     source = "extracted, " + ", ".join(spef_paths.values())
 elif design.evalTclString("grt::have_routes") == "1":
+    design.evalTclString("source $::env(SETUP_DIR)/layer_rc_global_route.tcl")
     design.evalTclString("estimate_parasitics -global_routing")
     source = "estimated from the global route"
 else:

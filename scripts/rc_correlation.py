@@ -17,6 +17,7 @@ results = Path(os.environ["RESULTS"])
 grt_path = Path(os.environ.get("GRT_ODB", results / "7_grt.odb"))
 routed_path = Path(os.environ.get("ROUTED_ODB", results / "6_final.odb"))
 layer_rc_path = Path(os.environ.get("LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc.tcl"))
+grt_layer_rc_path = Path(os.environ.get("GRT_LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route.tcl"))
 report_path = Path(os.environ.get("REPORT", results / "rc_correlation.rpt"))
 rules = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 work = report_path.parent / report_path.stem
@@ -42,7 +43,7 @@ def finish():
     sys.exit(1 if faults else 0)
 
 
-for path in (grt_path, routed_path, layer_rc_path, rules):
+for path in (grt_path, routed_path, layer_rc_path, grt_layer_rc_path, rules):
     if not path.is_file():
         fail(f"{path} is missing")
 if faults:
@@ -50,16 +51,17 @@ if faults:
 
 say(f"global route {grt_path}")
 say(f"routed {routed_path}")
-say(f"layer RC {layer_rc_path}")
+say(f"layer RC {layer_rc_path}, at the global route {grt_layer_rc_path}")
 say(f"OpenRCX rules {rules}")
 
 # ENDPOINT SLACKS, IN THE BACKGROUND
 # Each database needs its own session, so the two slack lists come from
 # child runs while this one extracts the layers.
 sessions = {}
-for name, database, parasitics in (("grt", grt_path, "global_routing"), ("routed", routed_path, "extracted")):
+for name, database, parasitics, rc_path in (("grt", grt_path, "global_routing", grt_layer_rc_path),
+                                            ("routed", routed_path, "extracted", layer_rc_path)):
     settings = dict(os.environ, ODB=str(database), PARASITICS=parasitics, CLOCKS="propagated", CAP_SCALE="1.0",
-                    LAYER_RC=str(layer_rc_path), SLACK_FILE=str(work / f"{name}.slack"),
+                    LAYER_RC=str(rc_path), SLACK_FILE=str(work / f"{name}.slack"),
                     SPEF_FILE=str(work / f"{name}.spef"))
     (work / f"{name}.slack").unlink(missing_ok=True)
     log = open(work / f"{name}.log", "w")

@@ -15,6 +15,7 @@ results = Path(os.environ["RESULTS"])
 table_path = Path(os.environ.get("MARGINS", "doc/stage_margins.csv"))
 report_path = Path(os.environ.get("REPORT", results / "stage_margins.rpt"))
 layer_rc_path = Path(os.environ.get("LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc.tcl"))
+grt_layer_rc_path = Path(os.environ.get("GRT_LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route.tcl"))
 work = report_path.parent / report_path.stem
 work.mkdir(parents=True, exist_ok=True)
 
@@ -58,14 +59,15 @@ def time_stage(stage):
     name, database, parasitics, clocks, scale = stage
     slack_file(stage).unlink(missing_ok=True)
     settings = dict(os.environ, ODB=str(database), PARASITICS=parasitics, CLOCKS=clocks, CAP_SCALE=str(scale),
-                    LAYER_RC=str(layer_rc_path), SLACK_FILE=str(slack_file(stage)),
+                    LAYER_RC=str(grt_layer_rc_path if parasitics == "global_routing" else layer_rc_path),
+                    SLACK_FILE=str(slack_file(stage)),
                     SPEF_FILE=str(slack_file(stage).with_suffix(".spef")))
     with open(slack_file(stage).with_suffix(".log"), "w") as log:
         return subprocess.run(["openroad", "-no_init", "-exit", "-threads", "1", "scripts/endpoint_slack.tcl"],
                               env=settings, stdout=log, stderr=subprocess.STDOUT).returncode
 
 
-for path in [stage[1] for stage in stages] + [final[1], table_path, layer_rc_path]:
+for path in [stage[1] for stage in stages] + [final[1], table_path, layer_rc_path, grt_layer_rc_path]:
     if not path.is_file():
         fail(f"{path} is missing")
 if faults:

@@ -1,4 +1,4 @@
-include = "signoff/me_transform.limits.toml"
+include = ["signoff/me_transform.limits.toml", "signoff/me_transform.power.toml"]
 design = "design.json"
 
 [files]

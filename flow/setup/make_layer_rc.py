@@ -7,9 +7,58 @@ import kit
 output = Path(sys.argv[1])
 output.mkdir(parents=True, exist_ok=True)
 
-# Share of neighbour tracks that carry a wire. The correlation runs against
-# OpenRCX on the routed block set this value.
+# ROUTED CONTEXT
+# Measured on the first full route of me_transform along the centre line of
+# every signal wire in its preferred direction, against the metal that
+# OpenRCX sees: signal wires, power straps and via stacks, and the pins and
+# obstructions of the cells and SRAMs.
+
+# Share of each side of a wire whose nearest wire on the same layer is one to
+# six tracks away. The rest of the side has none within six tracks and takes
+# the rules' widest spacing.
+NEIGHBOUR_TRACKS = {
+    "Metal2": [0.258, 0.187, 0.135, 0.100, 0.072, 0.055],
+    "Metal3": [0.354, 0.216, 0.124, 0.080, 0.056, 0.043],
+    "Metal4": [0.197, 0.103, 0.069, 0.052, 0.040, 0.038],
+    "Metal5": [0.412, 0.090, 0.043, 0.068, 0.040, 0.028],
+}
+
+# Share of the length by the nearest metal below and above the wire. A routed
+# wire that crosses counts over its width plus 0.1 um on each side, because
+# the rules give the metal below or above as a full plane and the fringe
+# field reaches past a crossing wire's edges. With the drawn width alone the
+# model falls 5% short of OpenRCX on Metal4, wire by wire, and with 0.1 um
+# every layer is within 3%.
+METAL_BELOW = {
+    "Metal2": {"substrate": 0.677, "Metal1": 0.323},
+    "Metal3": {"substrate": 0.611, "Metal1": 0.152, "Metal2": 0.237},
+    "Metal4": {"substrate": 0.363, "Metal1": 0.156, "Metal2": 0.198, "Metal3": 0.283},
+    "Metal5": {"substrate": 0.372, "Metal1": 0.068, "Metal2": 0.104, "Metal3": 0.403, "Metal4": 0.053},
+}
+METAL_ABOVE = {
+    "Metal2": {"none": 0.604, "Metal3": 0.317, "Metal4": 0.050, "Metal5": 0.022, "TopMetal1": 0.007},
+    "Metal3": {"none": 0.829, "Metal4": 0.051, "Metal5": 0.066, "TopMetal1": 0.054},
+    "Metal4": {"none": 0.954, "Metal5": 0.045, "TopMetal1": 0.001},
+    "Metal5": {"none": 0.942, "TopMetal1": 0.058},
+}
+
+# Drawn length over centre-line length. Every routed segment is drawn half a
+# width past its end points and OpenRCX extracts the whole shape, so short
+# segments (Metal2 averages 4.2 um) carry noticeably more than their length.
+DRAWN_LENGTH = {"Metal2": 1.048, "Metal3": 1.018, "Metal4": 1.004, "Metal5": 1.002}
+
+# Metal1 carries no routed wire, because every pin is reached by a via. It
+# keeps the plain assumption of half the neighbour tracks occupied, between
+# Metal2 above and the substrate below.
 OCCUPANCY = 0.5
+
+# The global-route estimate adds a Metal2 wire from every pin to the centre
+# of its gcell. On the first full route that gave 1,232 mm of global-route
+# Metal2 plus 904 mm of pin wires against 1,300 mm routed, so the estimate
+# at that stage takes Metal2 at 1,300 / 2,136 of its routed value.
+GLOBAL_ROUTE_METAL2 = 0.608
+
+RULE_LAYERS = kit.TRACK_LAYERS + ["TopMetal2"]
 
 
 def read_tables(path):
@@ -59,6 +108,20 @@ def read_lef_layers(path):
     return layers
 
 
+def context_table(below, above):
+    if below and above:
+        return f"OVER {below} UNDER {above}"
+    if below:
+        return f"OVER {below}"
+    if above:
+        return f"UNDER {above}"
+    return "OVER 0"
+
+
+def rule_number(layer):
+    return RULE_LAYERS.index(layer) + 1 if layer in RULE_LAYERS else 0
+
+
 tables = read_tables(kit.RCX_RULES)
 lef = read_lef_layers(kit.TECH_LEF)
 
@@ -66,14 +129,23 @@ lines = []
 for number, layer in enumerate(kit.SIGNAL_LAYERS, start=1):
     width = float(lef[layer]["WIDTH"])
     pitch = float(lef[layer]["PITCH"])
-    spacing = pitch - width
     resistance = tables[(number, "RESOVER 0")][0][3]
-    for key in (f"OVER {number - 1} UNDER {number + 1}", f"UNDER {number + 1}", f"OVER {number - 1}"):
-        if tables.get((number, key)):
-            rows = tables[(number, key)]
-            break
-    per_side = OCCUPANCY * interpolate(rows, spacing) + (1 - OCCUPANCY) * interpolate(rows, spacing + pitch)
-    capacitance = 2 * per_side
+
+    # Per side, weighted over the neighbour distances and the metal above and below
+    if layer in NEIGHBOUR_TRACKS:
+        spacings = [(tracks * pitch - width, share) for tracks, share in enumerate(NEIGHBOUR_TRACKS[layer], start=1)]
+        spacings.append((float("inf"), 1.0 - sum(NEIGHBOUR_TRACKS[layer])))
+        per_side = 0.0
+        for below, below_share in METAL_BELOW[layer].items():
+            for above, above_share in METAL_ABOVE[layer].items():
+                rows = tables[(number, context_table(rule_number(below), rule_number(above)))]
+                per_side += below_share * above_share * sum(share * interpolate(rows, spacing)
+                                                            for spacing, share in spacings)
+        capacitance = 2 * per_side * DRAWN_LENGTH[layer]
+    else:
+        rows = tables[(number, context_table(0, number + 1))]
+        spacing = pitch - width
+        capacitance = 2 * (OCCUPANCY * interpolate(rows, spacing) + (1 - OCCUPANCY) * interpolate(rows, spacing + pitch))
     lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
 
 # Cut resistance per via from the technology LEF, in kilohms
@@ -81,3 +153,11 @@ for via in ("Via1", "Via2", "Via3", "Via4"):
     lines.append(f"set_layer_rc -via {via} -resistance {lef[via]['CUT_RESISTANCE'] / 1000:.5e}")
 
 (output / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
+
+global_route_lines = []
+for line in lines:
+    fields = line.split()
+    if fields[1:3] == ["-layer", "Metal2"]:
+        fields[-1] = f"{float(fields[-1]) * GLOBAL_ROUTE_METAL2:.5e}"
+    global_route_lines.append(" ".join(fields))
+(output / "layer_rc_global_route.tcl").write_text("\n".join(global_route_lines) + "\n")
