@@ -16,9 +16,42 @@ setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
 # GENERIC SYNTHESIS
-synth -flatten -top $::env(DESIGN) -run :fine
-opt -purge
+# The coarse steps of synth are spelled out to keep memories at their RTL
+# width. A widened register array names its flip-flops by groups of four
+# elements, and the RTL check then pairs them with the wrong elements.
+synth -flatten -top $::env(DESIGN) -run begin:coarse
+yosys proc
+check
+flatten
+
+# Registers without reset start at 0 during generic synthesis, as they do in
+# the RTL check. Left undefined, a bit that is only ever loaded with 1 is tied
+# to 1, and the check finds no partner for its RTL register.
+setundef -zero -init t:\$dff
+
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
+
+# Net names are settled without the start values, so that flip-flops keep
+# the names they had before.
+setattr -unset init
+opt_clean -purge
+setundef -zero -init t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce
+opt
 synth -top $::env(DESIGN) -run fine:
+setattr -unset init
 chformal -remove
 delete t:\$print
 
