@@ -44,6 +44,11 @@ Generated set-up
      - ``make_layer_rc.py``
      - the OpenRCX rules ``IHP_rcx_patterns.rules``
      - per-layer resistance and capacitance for the estimates
+   * - ``layer_rc_global_route.tcl``
+     - ``make_layer_rc.py``
+     - the same rules
+     - as ``layer_rc.tcl``, with Metal2 scaled for the global-route
+       estimate (see Layer RC)
 
 The set-up may only remove cells or tighten rules. ``check_setup.py``
 (``make check-setup``) fails when ``dont_use.txt`` frees a cell that the
@@ -182,7 +187,14 @@ routing, every segment takes its own layer's values. The global-route
 estimate also draws a wire from every pin to the centre of its gcell
 (7.2 um square) on Metal2. On the first full route those wires add 904 mm
 to the 1,232 mm of Metal2 in the global route, against 1,300 mm of routed
-Metal2, and the values above do not correct for them.
+Metal2. The global-route and detailed-route entry stages therefore read
+``layer_rc_global_route.tcl``, in which Metal2 takes 0.608 of its value
+above (1,300 / 2,136). On the first full route this took the median of
+extracted minus estimated slack over the 1,000 worst endpoints from
++216 ps (new layer values alone) to -5 ps, with 77 endpoints still beyond
+150 ps, most of them short multiplier nets whose one-gcell routes the
+estimate still overstates. The factor depends on the block's pins per mm
+of Metal2 and is taken again from each routed run.
 
 Correlation with OpenRCX
 ------------------------

@@ -231,6 +231,29 @@ gate that can close on a pending handshake. Every gate's test enable is
 standard-cell power (clocks running, no macroblock) at most 15% of full
 load.
 
+The gates inside the coarse array take ``core_clk`` ahead of the unit
+gate, with the unit's enable folded into their own, so no register sits
+behind two gates in series. The deepest branch of the tree is then one
+gate and its local tree, which keeps the insertion delay within 2.7 ns
+over a die 2.4 mm wide.
+
+The tree is built in three steps (``flow/clock_gates.tcl``,
+``flow/cts.tcl``):
+
+- Before placement repair, each gate is cloned once for every compact
+  group of its loads, at most 128 loads and 400 um across, and each clone
+  sits at the centre of its group. A gate of the RTL such as the refine's,
+  with 1,900 registers over most of the die, becomes 28 local gates.
+- The tree builder then balances the gated and ungated branches with
+  leaf clusters of 8, the kit's fanout limit, and repeaters every 300 um.
+- After it, the root buffer of each gated tree moves beside its gate, the
+  root of each clock moves beside its pin, and any clock buffer with more
+  than 8 loads is split.
+
+Cloning puts more of the tree ahead of the gates, so more of it toggles
+while the block is idle. The idle-power figure is taken on the final
+layout with the clones in place.
+
 Timing budgets
 --------------
 
