@@ -160,8 +160,12 @@ for chain in range(CHAINS):
                      if iterm.getMTerm().getName() == "SCD"
                      or (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName() == "sg13g2_dllrq_1")]
         if not following:
-            following = [iterm for iterm in net.getITerms()
-                         if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("sg13g2_buf")]
+            buffers = [iterm for iterm in net.getITerms()
+                       if iterm.getMTerm().getName() == "A" and iterm.getInst().getMaster().getName().startswith("sg13g2_buf")]
+            # The last flop's Q may also feed logic through buffers; the
+            # chain goes on through the one that drives the scan output.
+            to_port = [iterm for iterm in buffers if end in iterm.getInst().findITerm("X").getNet().getBTerms()]
+            following = to_port or buffers
         if len(following) != 1 or following[0].getInst().getName() in visited:
             fail(f"chain {chain} breaks after {length} flops at net {net.getName()}")
             break
