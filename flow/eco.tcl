@@ -24,10 +24,21 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Each repair runs only where the extracted database misses, because any
+# changed cell costs a detailed route over the whole block (about 40 minutes).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {[worst_slack -max] < 0.0} {
+  repair_timing -setup -repair_tns 100 -skip_pin_swap
+}
+if {[worst_slack -min] < 0.0} {
+  repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
+}
+puts "ECO electrical violations before repair: $electrical"
 
 # CHANGED CELLS
 # Only new and resized cells may move, so every other cell is locked while
