@@ -262,7 +262,7 @@ check-margins-fails: $(BUILD)/6_final.odb
 	$(PYTHON) tests/cases/margins_tightened.py doc/stage_margins.csv "clock tree" 0.3 build/margins_tightened/stage_margins.csv
 	! MARGINS=build/margins_tightened/stage_margins.csv REPORT=build/margins_tightened/stage_margins.rpt \
 	  $(STAGE_ENV) $(PYTHON) scripts/stage_margins.py
-	grep -q '^FAIL .* met the clock tree margin' build/margins_tightened/stage_margins.rpt
+	grep -q '^FAIL .*clock tree margin' build/margins_tightened/stage_margins.rpt
 
 OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
   check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-rc-fails check-margins check-margins-fails

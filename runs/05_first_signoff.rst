@@ -53,8 +53,11 @@ Results
      - pass
      - 14 of 14 items; the kit's SRAMs are black boxes
    * - drc
-     - running at this commit
-     - not judged yet (the kit's main and extra rules on 3.7 mm2)
+     - pass
+     - 3 of 3 items, the kit's main and extra rules; it took 7,803 s with
+       four decks at a time, in a run of its own on the same GDS
+       (``--only drc``) after the first one was cut off; the SRAMs are
+       black boxes and density is not checked
 
 ::
 

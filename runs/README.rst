@@ -65,6 +65,6 @@ Each run has its own record beside this file.
      - 0
      - -0.079 (fast)
      - 0
-     - running
+     - 0
      - 2,169,174 with SRAMs
      - 05_first_signoff.rst
