@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 # Each repair runs only where the extracted database misses, because any
 # changed cell costs a detailed route over the whole block (about 40 minutes).
 global_route -start_incremental
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+# The fanout count is left out, because it crashes this OpenSTA build.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
