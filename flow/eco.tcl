@@ -10,11 +10,20 @@ set_routing_layers -signal Metal2-Metal5
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The kit has one set of extraction rules, so both corners read the same
-# parasitics, as in sign-off.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/8_route.spef
+# The kit has one set of nominal extraction rules. As in sign-off, the slow
+# corner takes its capacitance times 1.12 and the fast corner times 0.88,
+# the spread of the kit's other rule sets, by the unit of the SPEF file.
+set file [open $::env(RESULTS)/8_route.spef]
+set nominal [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef $::env(RESULTS)/8_route_$corner.spef
+  set file [open $spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $spef
 }
+unset nominal
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -95,8 +104,15 @@ write_db $::env(RESULTS)/9_eco.odb
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $::env(RESULTS)/9_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/9_eco.spef
+set file [open $::env(RESULTS)/9_eco.spef]
+set nominal [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef $::env(RESULTS)/9_eco_$corner.spef
+  set file [open $spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+  close $file
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
