@@ -384,13 +384,12 @@ table is below the one this run derives, or when a stage database is
 missing. The table is the script's own output (``stage_margins.csv`` in
 its work folder) from the basis run, copied here.
 
-The basis run is the same first full route of me_transform, with
-``5_place``, ``6_cts``, ``7_grt``, ``8_route`` and ``6_final`` from that
-snapshot. It times 22,047 constrained setup endpoints. Placement and clock
-tree share 22,043 of them, because four antenna diodes added by global
-routing are endpoints too.
+The basis run is the route of the frozen RTL (run 07 of the run table),
+flow at commit 77266ad, with ``5_place``, ``6_cts``, ``7_grt``, ``8_route``
+and ``6_final`` of that build. It times 22,209 constrained setup endpoints,
+all shared by every stage.
 
-.. csv-table:: Stage margins, first full route of me_transform
+.. csv-table:: Stage margins, route of the frozen RTL
    :file: stage_margins.csv
    :header-rows: 1
 
@@ -398,22 +397,20 @@ routing are endpoints too.
 over the 1,000 worst endpoints of the final database. The margin is taken
 from the first.
 
-At the final database the worst setup slack is +0.427 ns and no endpoint
-fails, so on this run the rule cannot be broken whatever the margins. What
-the table records is how optimistic each stage was:
-
-- placement, with ideal clocks, is up to 4.06 ns optimistic at the
-  enables of the clock gates (``u_gate_coarse_array``), whose check moves
-  once the tree has its real latencies. Among the final's 1,000 worst
-  endpoints it is still 2.86 ns.
-- the clock-tree stage is up to 1.61 ns optimistic at SRAM address pins.
-  ``u_wqm.u_macro/A_ADDR[3]`` has 4.61 ns at the clock tree and 3.01 ns
-  from global routing on, where repair also rebuffers its net.
-- global routing is up to 0.52 ns optimistic at the coarse array's
-  ``a_data`` registers, the clock-skew case described above.
-- the detailed route, extracted with the kit's rules as they are, is up
-  to 0.37 ns optimistic against sign-off's raised capacitance, at the
-  enable of the fill FIFO's read clock gate.
+On this run 14 endpoints fail at the final database (worst -0.550 ns in
+the flow's view, -0.372 ns in sign-off's), so the rule is tested by real
+failures. With the margins of the first full route (4.12, 1.66, 0.57 and
+0.42 ns) it broke at three stages: 3 endpoints met the clock-tree margin,
+14 the global-route margin and 5 the detailed-route margin, and still
+failed. The margins above are large for one reason. The ECO that follows
+the detailed route changed 22 cells, the router then reworked nets over
+the whole block, and the enables of the clock gates and the coarse array's
+compare came back longer. ``u_gate_refine.u_cell/GATE`` is 1.81 ns more
+optimistic at the detailed route than at the end, and
+``u_wqm.u_macro/A_ADDR[6]`` 2.71 ns at the clock tree. The previous
+figures came from a route without the ECO stage. A flow that keeps the ECO
+local should bring the detailed-route and global-route margins back near
+their earlier values, and the next routed run will show it.
 
 Running the checks
 ------------------
@@ -436,20 +433,21 @@ session, the correlation in three sessions and the margins in four.
 Each check has a case that must fail:
 
 - ``tests/cases/layer_rc_scaled.py`` writes a layer RC with one layer's
-  capacitance times 1.2. With Metal3 raised in the first trial layer RC
-  above (each layer at its OpenRCX average), the layer check fails on
-  Metal3 alone (+20.0%).
+  capacitance times 1.2 (``make check-rc-fails``). With Metal3 raised on
+  run 07 the layer check fails on Metal3 alone (+19.7%).
 - ``tests/cases/margins_tightened.py`` writes the margin table with one
-  stage 300 ps tighter. With the clock-tree margin lowered to 1.36 ns, the
-  check fails on that stage against this run's 1.66 ns. The rule itself is
-  not broken by it, because no endpoint fails at the final database.
+  stage 300 ps tighter (``make check-margins-fails``), and the check then
+  fails on that stage.
 
 Open points
 -----------
 
-- The layer RC and the global-route estimate miss both correlation
-  targets on me_transform. ``make_layer_rc.py`` is unchanged here, because
-  a new layer RC reruns every stage from the floorplan.
-- The margins rest on one run of one block, and no endpoint fails at its
-  final database, so the rule has not yet been tested by a real failure.
+- On run 07 the layer target holds on every layer (Metal2 +3.3%, Metal3
+  -0.2%, Metal4 -4.2%, Metal5 -3.3%), on a route that the context shares
+  were not measured on. The endpoint target does not: 248 of the 1,000
+  worst endpoints lie beyond 150 ps (median +8 ps, from -971 to
+  +445 ps). 43 are below -150 ps, where the ECO's reroute lengthened nets
+  after the global route had been judged.
+- The margins rest on one run of one block, and are dominated by the
+  ECO's reroute.
 - Hold, the fast corner and the shift mode are not part of either check.

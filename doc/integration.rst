@@ -43,7 +43,9 @@ timing comes from the kit's Liberty views at both corners.
 Outline and pins
 ----------------
 
-The outline is a rectangle, 3:2, wide side east-west, fixed at RTL freeze.
+The outline is a rectangle of 2,370.24 x 1,580.04 um (3:2, wide side
+east-west), fixed at RTL freeze, with the core inset 15.36 um east-west and
+15.12 um north-south.
 Pins sit on the die edge, Metal3 on the east and west edges and Metal2 on
 the south edge.
 
@@ -81,14 +83,47 @@ exactly that feed, ``VDD`` crossings at 25 um plus a multiple of 100 um
 from the south die edge and ``VSS`` crossings 50 um north of them
 (``signoff/me_transform.power.toml``, written by ``make power-sources``).
 The block takes the whole 2.5% static drop of the requirements for
-itself; drop in the chip's grid adds to it.
+itself; drop in the chip's grid adds to it. With that feed the block's
+own drop is 0.15% at 77.1 mW (sign-off workload, run 07).
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (118 MHz) enters mid-east and ``fs_clk`` (108 MHz) mid-west.
 They are asynchronous to each other, and every crossing between them is
-inside the block. Each clock drives a root buffer beside its pin.
+inside the block. Each clock drives a root buffer beside its pin. The
+chip balances its own registers at the ports against the block's
+insertion delay, measured on the extracted route of the frozen RTL
+(run 07 of the run table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - least (ns)
+     - mean (ns)
+     - largest (ns)
+   * - ``core_clk``
+     - slow_1p08V_125C
+     - 1.613
+     - 1.819
+     - 2.105
+   * - ``core_clk``
+     - fast_1p32V_m40C
+     - 0.731
+     - 0.824
+     - 1.047
+   * - ``fs_clk``
+     - slow_1p08V_125C
+     - 1.128
+     - 1.189
+     - 1.233
+   * - ``fs_clk``
+     - fast_1p32V_m40C
+     - 0.489
+     - 0.522
+     - 0.546
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer on its own clock. A reset must be held for at
@@ -109,7 +144,8 @@ The frame store restarts its placement of reconstruction beats at each
 Scan
 ----
 
-Eight chains are stitched by placement, balanced to one flop. The
+Eight chains are stitched by placement, balanced to one flop: 1,240
+flops in chains 0 to 4 and 1,239 in chains 5 to 7 (run 07). The
 ``fs_clk`` flops come first, so a single chain changes clock, through a
 lockup latch (sg13g2_dllrq_1) that holds the bit for half a period. Shift
 runs at 25 MHz on both clocks, in phase, with ``scan_en`` high and

@@ -68,3 +68,23 @@ Each run has its own record beside this file.
      - 0
      - 2,169,174 with SRAMs
      - 05_first_signoff.rst
+   * - 06 clock tree trials
+     - 4a62bde, flow of 8521e7e
+     - clock tree, two trials
+     - +0.138 (flow constraints)
+     - 0
+     - +0.083
+     - n/a
+     - n/a
+     - 2,188,581 with SRAMs (trial 2)
+     - 06_clock_tree.rst
+   * - 07 route of the frozen RTL
+     - 4a62bde, flow of 77266ad
+     - sign-off (DRC running)
+     - -0.372 (func, slow, extracted)
+     - -2.98
+     - +0.115 (fast)
+     - 0
+     - 0 router violations; decks running
+     - 2,227,351 with SRAMs
+     - 07_rtl_freeze_route.rst

@@ -5,15 +5,29 @@ profile encoder, on IHP SG13G2 at 118 MHz. A coarse search on decimated
 pixels and a half-pel refine find the vectors against up to two reference
 pictures; the residual runs through DCT, quantizer, inverse quantizer and
 IDCT. Levels and vectors go east to the VLC, reconstructed pixels west to
-the frame store. One flat level with eight SRAM macros.
+the frame store. One flat level with eight SRAM macros, so flat timing
+across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: routed to GDS once, **not signed off**. The first whole sign-off
-run is open on the items of `signoff/pending`. Layout figures come from
-the first route (runs/04, flow at commit 0e198dc before two later changes
-to the clock-tree and global-route scripts, RTL of commit 78f07fd). Bench,
+Status: **RTL frozen, routed to GDS, not signed off.** The layout figures below come from
+the route of the frozen RTL (runs/07: RTL of commit 4a62bde, flow of commit
+77266ad) and its sign-off run, which passed 24 checks and failed setup at
+the slow corner, slew and capacitance on a few pins and clock slew at
+typical; the DRC of its GDS was still running at this commit. Bench,
 coverage and mutant figures come from the RTL and bench of this commit.
+
+## RTL freeze
+
+The RTL is frozen at commit 4a62bde. Later RTL changes need a reason from
+a report, a review or a failing test. The outline is fixed with it:
+
+| item | value |
+|---|---|
+| die | 2,370.24 x 1,580.04 um (3:2, wide side east-west) |
+| core | 2,339.52 x 1,549.80 um, inset 15.36 um east-west and 15.12 um north-south |
+| die_area_um2 | 3,745,074 |
+| utilization at floorplan | 52.8% (cell area with scan flops 1,050,142 um2, macros 862,301 um2) |
 
 ## Targets against results
 
@@ -21,41 +35,49 @@ coverage and mutant figures come from the RTL and bench of this commit.
 |---|---|---|---|
 | macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload` |
 | low-delay latency (`bench_mb_latency`) | 11,200 cycles | 5,130 | sign-off bench, `+test=lowdelay` |
-| bench runs | 12 pass | 12 pass | sign-off bench |
-| line and branch coverage | 90% | 97.9% and 95.1% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| setup, both modes, slow/typical/fast, extracted | 0 ns | met | sign-off slack, runs/05 |
-| hold, both modes, extracted | 0 ns | -0.079 ns at fast (11 endpoints) | sign-off slack, runs/05 |
-| core_clk insertion delay / skew | 2.7 / 0.6 ns | 3.536 / 0.639 ns at slow; 1.601 / 0.345 at fast | scripts/clock_report.py, runs/04 |
-| static IR drop | 2.5% | 0.13% VDD, 0.17% VSS, fed over all 32 TopMetal1 pins (not yet at the chip's strap crossings) | sign-off ir, runs/05 |
-| idle power against full load | 15% | 13.3% (typical, global-route parasitics) | scripts/idle_power.sh, runs/04 database |
-| flops behind clock gates | 90% | 95.4% | scripts/check_gating.py on the routed database |
-| instances from the generated cell lists | all | all 221,850 | scripts/check_cell_lists.py on the routed database |
-| layer RC against OpenRCX | 5% per layer | +28 to +68% | scripts/rc_correlation.py, runs/04 |
-| 1,000 worst endpoints, global route against extracted | 150 ps | 776 beyond | scripts/rc_correlation.py, runs/04 |
-| stage margins | written with basis | 4.12 / 1.66 / 0.57 / 0.42 ns | doc/flow_setup.rst |
-| utilization at floorplan | 53% | 53.0% | floorplan check |
-| standard cells | about 31,000 (plan) | 55,834 without ABC buffers | runs/01, runs/03 |
-| IEEE 1180 on the model's IDCT | 5 figures | all within limits | model/ieee1180.py |
-| scan flush through 8 chains | all | 8 x 1,237, pass on the placed database | scripts/scan_flush.sh |
+| bench runs | 12 pass | 12 pass, with the reset cases of the second review | sign-off bench |
+| line and branch coverage | 90% | 97.95% and 95.49% | sign-off coverage |
+| mutants caught | 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants |
+| setup, func, slow corner, extracted | 0 ns | **-0.372 ns, 13 endpoints** | sign-off slack, runs/07 |
+| setup, shift, and func at typical and fast | 0 ns | met | sign-off slack, runs/07 |
+| hold, both modes, every corner | 0 ns | met, +0.115 ns at fast | sign-off slack, runs/07 |
+| slew, capacitance, fanout | Liberty and SDC limits | **3 slew and 3 capacitance pins at slow**; fanout met | sign-off electrical, runs/07 |
+| clock slew at typical | 150 ps | **159 ps on 10 clock pins** | sign-off clocks, runs/07 |
+| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.105 / 0.492 ns at slow; 1.047 / 0.316 at fast | scripts/clock_report.py, runs/07 |
+| fs_clk insertion delay / skew | measured (R11) | 1.233 / 0.106 ns at slow | scripts/clock_report.py, runs/07 |
+| static IR drop | 2.5% | 0.15%, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/07 |
+| idle power against full load | 15% | 13.2% (typical, global-route parasitics) | scripts/idle_power.sh, runs/07 database |
+| flops behind clock gates | 90% | 95.4% | scripts/check_gating.py, runs/07 |
+| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/07 |
+| layer RC against OpenRCX | 5% per layer | +3.3%, -0.2%, -4.2%, -3.3% (Metal2 to Metal5) | scripts/rc_correlation.py, runs/07 |
+| 1,000 worst endpoints, global route against extracted | 150 ps | **248 beyond**, median +8 ps | scripts/rc_correlation.py, runs/07 |
+| stage margins | written with basis | 3.87 / 2.76 / 2.05 / 1.86 ns, from runs/07 | doc/flow_setup.rst |
+| RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/07 |
+| DRC, LVS | clean | LVS pass; DRC of runs/07 running; DRC of the first route passes | sign-off, runs/05 |
+| standard cells | about 31,000 (plan) | 56,054 logic cells, 79,589 placed cells | sign-off size and placement, runs/07 |
+| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/07 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
 
 ## Open
 
-- Sign-off items in `signoff/pending`: clock fanout over 8 on 19 clock
-  roots, unbuffered scan ports, hold at the fast corner, the lockup
-  latch's clock slew, the RTL-against-netlist check (272 registers not
-  proved equal, cause not yet found), and the project's own clock
-  insertion and RC correlation targets. LVS passes; DRC had not finished
-  at this commit (runs/05). The clock-tree stage now splits the high-fanout
-  roots and the global route repairs hold with a 0.15 ns margin; neither
-  change is routed yet.
-- The block is 1.8 times the planned cell count, so the die is 2,364 x
-  1,576 um rather than the planned 2,030 to 2,140 um wide core (runs/01).
-- Not yet written: the hand-off views (LEF, Liberty per corner, SPEF,
-  SDC) and `make views`; `runs/signoff.csv` for the record check.
-- Four mutants survive; each is shown to change nothing at the ports
+- Setup misses by 0.372 ns at the slow corner on the coarse array's SAD
+  compare and gate enables, and 3 slew and 3 capacitance pins break their
+  limits. Both appeared in the ECO: it changed 22 cells, and the detailed
+  router then rerouted nets over the whole block and made these longer
+  (runs/07). A second ECO round on a copy of the database was running at
+  this commit.
+- Clock slew of 159 ps at typical on 10 coarse-array clock pins (limit
+  150 ps).
+- RC correlation: the layer target now holds on a run independent of its
+  basis, but 248 of the 1,000 worst endpoints still lie beyond 150 ps.
+- The DRC of the final GDS was running at this commit.
+- The block is 1.8 times the planned cell count (56,054 logic cells
+  against about 31,000), so the die is 2,370 x 1,580 um rather than the
+  planned 2,030 to 2,140 um wide core (runs/01). The locked cell limit
+  (62,000) holds.
+- Three mutants survive; each is shown to change nothing at the ports
   (doc/verification.rst).
+- The items and their figures stand in `signoff/pending`.
 
 ## Use
 
@@ -68,10 +90,16 @@ from `$PDK_ROOT/ihp-sg13g2`.
   coverage and mutants in sign-off, the flow through global placement with
   its own checks, the early sign-off run on the placed database, and the
   floorplan and scan check.
-- `make gds` runs synthesis to GDS; each stage saves a database under
-  `build/me_transform/` and reruns only when the content of its inputs
-  changes. `make signoff` then runs the sign-off command and every own
-  check.
+- `make gds` runs synthesis to GDS: floorplan, power grid, global
+  placement with scan stitching, placement, clock tree, global route,
+  detailed route, an ECO on the routed database, fill and GDS. Each stage
+  saves a database under `build/me_transform/` and reruns only when the
+  content of its inputs changes. `make signoff` then runs the sign-off
+  command and every own check, each with its failing case.
+- `make views` writes the hand-off views (GDS, LEF, Liberty at slow and
+  fast, netlist, SPEF, SDC by mode) into `build/views`.
+- `make power-sources` writes the IR feed points where the chip's
+  TopMetal2 straps cross the block's grid (doc/integration.rst).
 - `tests/unit/*/run.sh` run the unit benches; `python3 model/ieee1180.py`
   runs the IDCT accuracy procedure; `python3 -m model.gen_cases` writes the
   bench vectors.
@@ -80,6 +108,8 @@ from `$PDK_ROOT/ihp-sg13g2`.
 
 - `doc/plan.rst`: the specification, floorplan and clocking.
 - `doc/interface.rst`: ports, packets, resets and conflicts.
+- `doc/integration.rst`: views, pins, power feed, reset duties and scan
+  for chip integration.
 - `doc/design_review.rst`: review findings and what covers them.
 - `doc/verification.rst`: the bench runs and what they check.
 - `doc/flow_setup.rst`: the flow set-up, correlation and stage margins.
