@@ -105,6 +105,91 @@ buffers and the RTL check are removed, since nothing fails under them.
      - pass
      - pass
 
+Worst path of each mode and corner, from the sign-off timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ns)
+     - from
+     - to
+   * - func
+     - slow
+     - setup
+     - -0.372
+     - ``u_coarse_array.g_pe[0].drain_out[0]``
+     - ``u_coarse_array.best_sad[11]``
+   * - func
+     - slow
+     - hold
+     - +0.284
+     - ``pred_a_write_data[5]``
+     - ``u_pred.u_macro``
+   * - func
+     - typical
+     - setup
+     - +2.114
+     - ``cmd_valid``
+     - ``quantiser_scale_code[1]``
+   * - func
+     - typical
+     - hold
+     - +0.238
+     - ``cur_a_write_data[15]``
+     - ``u_cur.u_macro``
+   * - func
+     - fast
+     - setup
+     - +2.886
+     - ``recon_ready``
+     - ``u_fs_interface.u_recon_fifo.read_gray[1]``
+   * - func
+     - fast
+     - hold
+     - +0.115
+     - ``pred_a_write_data[5]``
+     - ``u_pred.u_macro``
+   * - shift
+     - slow
+     - setup
+     - +3.598
+     - ``core_rst_n``
+     - ``u_inverse_quantizer.u_output_fifo.write_pointer[1]``
+   * - shift
+     - slow
+     - hold
+     - +0.284
+     - ``pred_a_write_data[5]``
+     - ``u_pred.u_macro``
+   * - shift
+     - typical
+     - setup
+     - +5.425
+     - ``core_rst_n``
+     - ``u_inverse_quantizer.u_output_fifo.write_pointer[1]``
+   * - shift
+     - typical
+     - hold
+     - +0.238
+     - ``cur_a_write_data[15]``
+     - ``u_cur.u_macro``
+   * - shift
+     - fast
+     - setup
+     - +6.385
+     - ``core_rst_n``
+     - ``u_refine.start_row[2]``
+   * - shift
+     - fast
+     - hold
+     - +0.115
+     - ``pred_a_write_data[5]``
+     - ``u_pred.u_macro``
+
 The setup misses come from the ECO. At the detailed route, with the same
 extraction and sign-off's capacitance spread, ``best_sad[10]`` had
 +0.564 ns and the enables of the coarse array's gates up to +0.549 ns. The
