@@ -451,3 +451,9 @@ Open points
 - The margins rest on one run of one block, and are dominated by the
   ECO's reroute.
 - Hold, the fast corner and the shift mode are not part of either check.
+- The estimates take the nominal capacitance of the rules at every corner,
+  while sign-off times the slow corner at 1.12 times it and the fast one at
+  0.88 (the spread of the kit's other rule sets). Repair then stops with
+  no allowance for that spread, and run 07 missed setup by 0.372 ns at
+  the slow corner. The ECO already times the extracted database with the
+  spread; the estimates of the earlier stages do not yet.

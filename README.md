@@ -64,8 +64,11 @@ a report, a review or a failing test. The outline is fixed with it:
   compare and gate enables, and 3 slew and 3 capacitance pins break their
   limits. Both appeared in the ECO: it changed 22 cells, and the detailed
   router then rerouted nets over the whole block and made these longer
-  (runs/07). A second ECO round on a copy of the database was running at
-  this commit.
+  (runs/07). The flow's estimates also take the nominal capacitance, while
+  sign-off times the slow corner at 1.12 times it, so repair stops with no
+  margin for that spread; the next run gives the slow corner its own layer
+  RC. A second ECO round on a copy of the database was running at this
+  commit.
 - Clock slew of 159 ps at typical on 10 coarse-array clock pins (limit
   150 ps).
 - RC correlation: the layer target now holds on a run independent of its
