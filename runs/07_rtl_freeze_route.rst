@@ -190,14 +190,17 @@ Worst path of each mode and corner, from the sign-off timing reports
      - ``pred_a_write_data[5]``
      - ``u_pred.u_macro``
 
-The setup misses come from the ECO. At the detailed route, with the same
-extraction and sign-off's capacitance spread, ``best_sad[10]`` had
-+0.564 ns and the enables of the coarse array's gates up to +0.549 ns. The
-ECO changed 22 cells, which let the detailed router rip up and reroute
-some 2,000 places over the whole block, and those nets came back longer:
-``_167744_`` now drives 175 fF with a 1.68 ns slew, and ``best_sad[11]``
-misses by 0.372 ns. The same reroute left the three slew and three
-capacitance misses.
+Two causes meet in the setup misses. At the detailed route, extracted
+with the nominal capacitance of the rules, ``best_sad[10]`` had +0.564 ns
+and the enables of the coarse array's gates up to +0.549 ns
+(``scripts/stage_margins.py``). The ECO then changed 22 cells, which let
+the detailed router rip up and reroute some 2,000 places over the whole
+block, and those nets came back longer: ``_167744_`` now drives 175 fF
+with a 1.68 ns slew. Sign-off also times the slow corner at 1.12 times the
+extracted capacitance, which no stage before the ECO allows for. With both,
+``best_sad[11]`` misses by 0.372 ns. This run does not separate the two
+shares. The same reroute left the three slew and three capacitance
+misses.
 
 Own checks
 ----------
