@@ -402,10 +402,11 @@ the flow's view, -0.372 ns in sign-off's), so the rule is tested by real
 failures. With the margins of the first full route (4.12, 1.66, 0.57 and
 0.42 ns) it broke at three stages: 3 endpoints met the clock-tree margin,
 14 the global-route margin and 5 the detailed-route margin, and still
-failed. The margins above are large for one reason. The ECO that follows
+failed. The margins above are large for two reasons. The ECO that follows
 the detailed route changed 22 cells, the router then reworked nets over
 the whole block, and the enables of the clock gates and the coarse array's
-compare came back longer. ``u_gate_refine.u_cell/GATE`` is 1.81 ns more
+compare came back longer. The final database is also timed with 1.12
+times the extracted capacitance, which no stage allows for. ``u_gate_refine.u_cell/GATE`` is 1.81 ns more
 optimistic at the detailed route than at the end, and
 ``u_wqm.u_macro/A_ADDR[6]`` 2.71 ns at the clock tree. The previous
 figures came from a route without the ECO stage. A flow that keeps the ECO
