@@ -57,6 +57,7 @@ a report, a review or a failing test. The outline is fixed with it:
 | standard cells | about 31,000 (plan) | 56,054 logic cells, 79,589 placed cells | sign-off size and placement, runs/07 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/07 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | all written by `make views` from the runs/07 database, each Liberty in a session with its own corner only | build/views |
 
 ## Open
 
