@@ -385,7 +385,7 @@ missing. The table is the script's own output (``stage_margins.csv`` in
 its work folder) from the basis run, copied here.
 
 The basis run is the route of the frozen RTL (run 07 of the run table),
-flow at commit 77266ad, with ``5_place``, ``6_cts``, ``7_grt``, ``8_route``
+flow at commit 03e796e, with ``5_place``, ``6_cts``, ``7_grt``, ``8_route``
 and ``6_final`` of that build. It times 22,209 constrained setup endpoints,
 all shared by every stage.
 

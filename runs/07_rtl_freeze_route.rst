@@ -2,7 +2,7 @@ Route of the frozen RTL and its sign-off run
 ============================================
 
 ``make gds NUM_THREADS=8`` built the frozen RTL (commit 4a62bde) from
-synthesis to GDS with the flow of commit 77266ad, then ``signoff run`` ran
+synthesis to GDS with the flow of commit 03e796e, then ``signoff run`` ran
 every check but DRC in one run (``--record``, ``build/signoff/me_transform``)
 and DRC in a run of its own (``build/signoff/final_drc``). The changes
 since the first route (runs 04 and 05) are ``recon_first`` and the abort

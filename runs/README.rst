@@ -79,7 +79,7 @@ Each run has its own record beside this file.
      - 2,188,581 with SRAMs (trial 2)
      - 06_clock_tree.rst
    * - 07 route of the frozen RTL
-     - 4a62bde, flow of 77266ad
+     - 4a62bde, flow of 03e796e
      - sign-off (DRC running)
      - -0.372 (func, slow, extracted)
      - -2.98

@@ -12,7 +12,7 @@ across a hierarchy does not apply.
 
 Status: **RTL frozen, routed to GDS, not signed off.** The layout figures below come from
 the route of the frozen RTL (runs/07: RTL of commit 4a62bde, flow of commit
-77266ad) and its sign-off run, which passed 24 checks and failed setup at
+03e796e) and its sign-off run, which passed 24 checks and failed setup at
 the slow corner, slew and capacitance on a few pins and clock slew at
 typical; the DRC of its GDS was still running at this commit. Bench,
 coverage and mutant figures come from the RTL and bench of this commit.
