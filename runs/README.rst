@@ -88,3 +88,13 @@ Each run has its own record beside this file.
      - 0 router violations; decks running
      - 2,227,351 with SRAMs
      - 07_rtl_freeze_route.rst
+   * - 08 capacitance spread in the estimates
+     - 4a62bde, trial scripts on the flow of 03e796e
+     - global route
+     - +0.032 (flow constraints, slow at 1.12)
+     - 0
+     - +0.148
+     - 0
+     - n/a
+     - 2,232,723 with SRAMs
+     - 08_corner_spread_trial.rst
