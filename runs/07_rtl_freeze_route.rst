@@ -248,8 +248,13 @@ Not done
 --------
 
 - The DRC of this GDS was still running when the record was written.
-- A second ECO round on a copy of the routed database (``build/eco2``)
-  was running to see whether another repair and reroute clears the setup
-  and electrical misses or moves them elsewhere.
+- A second ECO round, the same ``flow/eco.tcl`` on a copy of the ECO's
+  database (``build/eco2``), changed 6 cells and rerouted 10 nets, then
+  the whole block again with one antenna round (74 minutes on 4 threads).
+  In the flow's own view, extracted with the sign-off spread, setup went
+  from -0.550 to +0.015 ns and hold stayed at +0.091 ns. Three slew pins
+  (``_167744_/Y`` and its load, ``u_win1.u_macro/A_DIN[47]``) and two
+  capacitance pins remain, because ``repair_design`` did not buffer those
+  nets. That database was not filled, streamed or signed off.
 - The 10 clock pins over 150 ps of slew need smaller leaf clusters or a
   slew limit for the tree builder; the tree was not rebuilt.

@@ -68,8 +68,10 @@ a report, a review or a failing test. The outline is fixed with it:
   (runs/07). The flow's estimates also take the nominal capacitance, while
   sign-off times the slow corner at 1.12 times it, so repair stops with no
   margin for that spread; the next run gives the slow corner its own layer
-  RC. A second ECO round on a copy of the database was running at this
-  commit.
+  RC (trial in runs/08: setup met at the global route for 0.3% more area).
+  A second ECO round on a copy of the database met setup in the flow's
+  view (+0.015 ns) but left three slew and two capacitance pins, and was
+  not signed off (runs/07).
 - Clock slew of 159 ps at typical on 10 coarse-array clock pins (limit
   150 ps).
 - RC correlation: the layer target now holds on a run independent of its
