@@ -104,6 +104,10 @@ buffers and the RTL check are removed, since nothing fails under them.
    * - LVS
      - pass
      - pass
+   * - DRC, main and extra rules
+     - pass
+     - pass, 3 of 3 items in 6,744 s (``--only drc``, nine decks at a
+       time); the SRAMs are black boxes and density is not checked
 
 Worst path of each mode and corner, from the sign-off timing reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
@@ -247,7 +251,6 @@ compare, whose nets the reroute lengthened.
 Not done
 --------
 
-- The DRC of this GDS was still running when the record was written.
 - A second ECO round, the same ``flow/eco.tcl`` on a copy of the ECO's
   database (``build/eco2``), changed 6 cells and rerouted 10 nets, then
   the whole block again with one antenna round (74 minutes on 4 threads).

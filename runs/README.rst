@@ -80,12 +80,12 @@ Each run has its own record beside this file.
      - 06_clock_tree.rst
    * - 07 route of the frozen RTL
      - 4a62bde, flow of 03e796e
-     - sign-off (DRC running)
+     - sign-off
      - -0.372 (func, slow, extracted)
      - -2.98
      - +0.115 (fast)
      - 0
-     - 0 router violations; decks running
+     - 0
      - 2,227,351 with SRAMs
      - 07_rtl_freeze_route.rst
    * - 08 capacitance spread in the estimates

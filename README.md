@@ -14,7 +14,7 @@ Status: **RTL frozen, routed to GDS, not signed off.** The layout figures below 
 the route of the frozen RTL (runs/07: RTL of commit 4a62bde, flow of commit
 03e796e) and its sign-off run, which passed 24 checks and failed setup at
 the slow corner, slew and capacitance on a few pins and clock slew at
-typical; the DRC of its GDS was still running at this commit. Bench,
+typical. DRC of its GDS passes in a run of its own. Bench,
 coverage and mutant figures come from the RTL and bench of this commit.
 
 ## RTL freeze
@@ -53,7 +53,7 @@ a report, a review or a failing test. The outline is fixed with it:
 | 1,000 worst endpoints, global route against extracted | 150 ps | **248 beyond**, median +8 ps | scripts/rc_correlation.py, runs/07 |
 | stage margins | written with basis | 3.87 / 2.76 / 2.05 / 1.86 ns, from runs/07 | doc/flow_setup.rst |
 | RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/07 |
-| DRC, LVS | clean | LVS pass; DRC of runs/07 running; DRC of the first route passes | sign-off, runs/05 |
+| DRC, LVS | clean | pass (kit's main and extra rules, 3 of 3; LVS 14 of 14) | sign-off drc and lvs, runs/07 |
 | standard cells | about 31,000 (plan) | 56,054 logic cells, 79,589 placed cells | sign-off size and placement, runs/07 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/07 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
@@ -76,7 +76,6 @@ a report, a review or a failing test. The outline is fixed with it:
   150 ps).
 - RC correlation: the layer target now holds on a run independent of its
   basis, but 248 of the 1,000 worst endpoints still lie beyond 150 ps.
-- The DRC of the final GDS was running at this commit.
 - The block is 1.8 times the planned cell count (56,054 logic cells
   against about 31,000), so the die is 2,370 x 1,580 um rather than the
   planned 2,030 to 2,140 um wide core (runs/01). The locked cell limit
