@@ -59,6 +59,20 @@ a report, a review or a failing test. The outline is fixed with it:
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | all written by `make views` from the runs/07 database, each Liberty in a session with its own corner only | build/views |
 
+## Closed
+
+- Sign-off on the route of the frozen RTL (runs/07): lock, design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS,
+  corners, parasitics, sdc, constrained, exceptions and goals pass; hold
+  and setup pass in shift and at the typical and fast corners.
+- Own targets met on that route: core_clk skew and insertion delay, idle
+  power, gated-flop share, cell lists, per-layer RC, stage margins (from
+  that run), scan flush through all 8 chains, the four-state reset check,
+  and the floorplan and scan check in CI.
+- The reset cases of both design reviews (R1 to R18) have bench runs that
+  pass (doc/design_review.rst).
+
 ## Open
 
 - Setup misses by 0.372 ns at the slow corner on the coarse array's SAD
