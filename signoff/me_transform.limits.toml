@@ -75,3 +75,9 @@ max = 2800
 [[goal]]
 figure = "bench_mb_latency"        # low-delay mode
 max = 11200
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # 2,370.24 x 1,580.04 um, 3:2 at 53% starting utilization
+min = 3745000
+max = 3745100
