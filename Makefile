@@ -36,7 +36,7 @@ endef
 
 .PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
   check-floorplan check-floorplan-fails cts global_route route eco final gds final-image check-clock check-clock-fails \
-  views power-sources signoff clean FORCE
+  views power-sources signoff full-picture clean FORCE
 
 setup: $(SETUP)/check.txt
 synth: $(BUILD)/1_synth.v
@@ -302,6 +302,36 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
 	VIEW=$* CORNERS=$* $(RUN_VIEW) -log $(VIEWS)/$*_lib.log flow/views.tcl
+
+# FULL PICTURE
+# One 720x576 B picture with two references and a low-delay P picture of
+# three 45-macroblock rows, through the RTL against the model, outside CI.
+# The bench is built for 45 x 36 macroblocks and reads these cases from the
+# build folder, where they are generated.
+FULL_PICTURE = build/full_picture
+FULL_PICTURE_RUNS = full_picture full_lowdelay
+FULL_PICTURE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FULL_PICTURE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FULL_PICTURE_MODELS = tests/scan/sg13g2_slgcp_1.v $(FULL_PICTURE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(FULL_PICTURE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(foreach macro,$(MACROS),$(FULL_PICTURE_SRAM)/$(macro).v)
+
+full-picture:
+	@mkdir -p $(FULL_PICTURE)
+	$(PYTHON) -m model.gen_cases --out $(FULL_PICTURE)/cases $(FULL_PICTURE_RUNS)
+	verilator --binary --timing -O3 -j $(NUM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+	  -GWIDTH_LIMIT=45 -GHEIGHT_LIMIT=36 -GCOEF_LIMIT=419580 -GRECON_LIMIT=103680 \
+	  --top-module me_transform_tb --Mdir $(FULL_PICTURE)/obj -o bench \
+	  $(FULL_PICTURE_MODELS) $(DESIGN_FILES) $(FULL_PICTURE_BENCH) > $(FULL_PICTURE)/build.log 2>&1 \
+	  || { tail -20 $(FULL_PICTURE)/build.log; exit 1; }
+	for run in $(FULL_PICTURE_RUNS); do \
+	  $(FULL_PICTURE)/obj/bench +test=$$run +cases=$(FULL_PICTURE)/cases > $(FULL_PICTURE)/$$run.log 2>&1 & \
+	done; wait
+	@status=0; for run in $(FULL_PICTURE_RUNS); do \
+	  echo "$$run:"; grep -E '^(test|core_clk|checked|picture|latency|FIGURE|BENCH|- Verilator: \$$finish)' $(FULL_PICTURE)/$$run.log; \
+	  grep -q '^BENCH PASS' $(FULL_PICTURE)/$$run.log && ! grep -q '^BENCH FAIL' $(FULL_PICTURE)/$$run.log || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf $(BUILD) $(SETUP)

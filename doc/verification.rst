@@ -271,6 +271,53 @@ the row change. The mean is printed beside it.
 fill beat of a macroblock's current-picture data to its word with
 ``coef_last``, with ``coef_ready`` held high.
 
+Full-size picture
+-----------------
+
+The runs above use pictures of at most 8 x 4 macroblocks.
+``make full-picture`` runs two more cases outside CI, on the same bench
+built with ``WIDTH_LIMIT`` 45 and ``HEIGHT_LIMIT`` 36.
+``model/gen_cases.py`` makes them only when they are named, and writes them
+to ``build/full_picture/cases``, which the bench reads with ``+cases``.
+Their vectors are too large to commit. Every output word and reconstruction beat
+is checked as in the other runs, and the frame store answers after 200
+``fs_clk`` cycles without stalls, as in the workload run.
+
+``picture_mb_cycles`` is the time from the ``core_clk`` cycle in which the
+frame store takes the first request of the picture to the cycle in which
+the VLC takes the last word of its last macroblock, divided by the number
+of macroblocks. Pipeline fill, row changes and drain are all inside it. A
+run fails if this figure is over 2,913, the cycles a macroblock that
+720x576 at 25 frames/s leaves at 118 MHz, if a mid-row interval is over
+2,800, or if a macroblock of a P picture takes longer than 11,200 cycles
+from its last current-picture beat to its last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - picture
+     - figure
+     - result
+     - limit
+   * - ``full_picture``
+     - B 45x36, two references
+     - ``picture_mb_cycles``
+     - 2,320.9
+     - 2,913 (2,800 design)
+   * - ``full_lowdelay``
+     - P 45x3
+     - ``mb_latency``
+     - 5,293
+     - 11,200
+
+In the B picture the mid-row intervals stay at 2,287 at most, as in the
+workload run. The three intervals around each row change average 2,782 and
+reach 3,061, which adds 33 cycles to the average. The worst latency falls
+on the first macroblock of the second row, just after a row change. Both
+runs pass. The run record (Full picture at 720x576) gives the
+other figures and the run time.
+
 Mutants
 -------
 
@@ -353,7 +400,8 @@ What is not checked
 - ``PE_COUNT`` other than its default. The bench cannot override
   parameters, so the runs at other sizes are outside it.
 - Scan, ``test_mode`` and four-state behaviour. Verilator is two-state.
-- Pictures wider than 8 or taller than 4 macroblocks. All pictures of a run
+- Pictures wider than 8 or taller than 4 macroblocks in CI. The full-size
+  runs cover them outside CI, with one picture each. All pictures of a run
   share one set of frame-store planes, and a reconstructed picture is not
   fed back as a reference.
 - Whether P pictures fetch from reference 1.

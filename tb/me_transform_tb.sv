@@ -1,9 +1,17 @@
 // Self-checking top-level testbench of me_transform.
 `timescale 1ns/1ps
 
-module me_transform_tb;
+module me_transform_tb #(
+  parameter int WIDTH_LIMIT = 8,       // macroblocks, 45 in the full-picture run
+  parameter int HEIGHT_LIMIT = 4,      // macroblocks, 36 in the full-picture run
+  parameter int COEF_LIMIT = 8192,
+  parameter int RECON_LIMIT = 4096
+);
 
   import tb_package::*;
+
+  localparam int MACROBLOCK_LIMIT = WIDTH_LIMIT * HEIGHT_LIMIT;
+  localparam int COMMAND_LIMIT = 4096;
 
   localparam real FS_PERIOD = 9.259;
   localparam int PICTURE_BASE = 32;
@@ -11,6 +19,11 @@ module me_transform_tb;
   localparam int MEASURE_CYCLES = 1;
   localparam int MEASURE_LATENCY = 2;
   localparam int MEASURE_IDLE = 3;
+  localparam int MEASURE_PICTURE = 4;
+  localparam int PICTURE_P = 2;
+  localparam int PERIOD_DESIGN = 2800;
+  localparam int PERIOD_FRAME_RATE = 2913;
+  localparam int LATENCY_LIMIT = 11200;
   localparam int RESET_CORE = 1;
   localparam int RESET_FS = 2;
   localparam int MAX_ERRORS = 5;
@@ -99,7 +112,9 @@ module me_transform_tb;
   logic        coef_open_at_cut;
   int          coef_aborts;
   logic        coef_complete;
-  longint      header_cycle [64];
+  longint      header_cycle [MACROBLOCK_LIMIT];
+  longint      last_cycle [MACROBLOCK_LIMIT];
+  longint      first_request_cycle;
   longint      worst_latency;
   int          coef_errors;
   int          recon_picture;
@@ -107,7 +122,7 @@ module me_transform_tb;
   int          recon_position;
   logic        recon_complete;
   int          recon_errors;
-  longint      last_current_beat [32];
+  longint      last_current_beat [MACROBLOCK_LIMIT];
   int          requests_taken;
   int          beats_sent;
   int          beats_owed;
@@ -170,7 +185,10 @@ module me_transform_tb;
     .finished          (commands_finished)
   );
 
-  tb_frame_store u_frame_store (
+  tb_frame_store #(
+    .WIDTH_LIMIT  (WIDTH_LIMIT),
+    .HEIGHT_LIMIT (HEIGHT_LIMIT)
+  ) u_frame_store (
     .fs_clk            (fs_clk),
     .fs_rst_n          (fs_rst_n),
     .core_rst_n        (core_rst_n),
@@ -205,7 +223,11 @@ module me_transform_tb;
     .errors            (store_errors)
   );
 
-  tb_coef_sink u_coef_sink (
+  tb_coef_sink #(
+    .MACROBLOCK_LIMIT (MACROBLOCK_LIMIT),
+    .WIDTH_LIMIT      (WIDTH_LIMIT),
+    .COEF_LIMIT       (COEF_LIMIT)
+  ) u_coef_sink (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .fs_rst_n          (fs_rst_n),
@@ -234,11 +256,14 @@ module me_transform_tb;
     .aborts            (coef_aborts),
     .complete          (coef_complete),
     .header_cycle      (header_cycle),
+    .last_cycle        (last_cycle),
     .worst_latency     (worst_latency),
     .errors            (coef_errors)
   );
 
-  tb_recon_sink u_recon_sink (
+  tb_recon_sink #(
+    .RECON_LIMIT (RECON_LIMIT)
+  ) u_recon_sink (
     .fs_clk            (fs_clk),
     .fs_rst_n          (fs_rst_n),
     .core_rst_n        (core_rst_n),
@@ -299,6 +324,20 @@ module me_transform_tb;
     end
     if (width_mb == 0) begin
       $display("BENCH FAIL no test case in %s", case_directory());
+      $finish;
+    end
+
+    // SIZE LIMITS
+    if ((params[22] == 0 ? 8 : int'(params[22])) != WIDTH_LIMIT
+        || (params[23] == 0 ? 4 : int'(params[23])) != HEIGHT_LIMIT) begin
+      $display("BENCH FAIL test %s needs a bench built for %0d x %0d macroblocks, this one is for %0d x %0d",
+               test_name, params[22] == 0 ? 8 : params[22], params[23] == 0 ? 4 : params[23], WIDTH_LIMIT,
+               HEIGHT_LIMIT);
+      $finish;
+    end
+    if (params[11] > COMMAND_LIMIT || params[17] > COEF_LIMIT || params[18] > RECON_LIMIT) begin
+      $display("BENCH FAIL test %s has %0d command words, %0d output words and %0d recon beats, over %0d, %0d, %0d",
+               test_name, params[11], params[17], params[18], COMMAND_LIMIT, COEF_LIMIT, RECON_LIMIT);
       $finish;
     end
 
@@ -570,6 +609,16 @@ module me_transform_tb;
   end
 
   // FIGURES
+  initial begin
+    first_request_cycle = -1;
+  end
+
+  always @(posedge fs_clk) begin
+    if (fs_rst_n && req_valid && req_ready && first_request_cycle < 0) begin
+      first_request_cycle = core_cycle;
+    end
+  end
+
   task automatic report_cycles();
     longint worst;
     longint total;
@@ -596,6 +645,111 @@ module me_transform_tb;
     end else begin
       $display("mb_cycles: %0d mid-row intervals, mean %0d, worst %0d", count, total / longint'(count), worst);
       $display("FIGURE mb_cycles %0d", worst);
+    end
+  endtask
+
+  // Whole-picture period, from the core_clk cycle in which the frame store
+  // takes the first request to the one in which the VLC takes the last word
+  // of the last macroblock, divided by the macroblock count. Pipeline fill,
+  // row changes and drain are all inside it.
+  task automatic report_picture();
+    int     width;
+    int     count;
+    longint span;
+    longint mid_total;
+    longint mid_worst;
+    int     mid_count;
+    longint row_total;
+    longint row_worst;
+    int     row_count;
+    real    period;
+    width = picture_width[0];
+    count = width * picture_height[0];
+    if (picture_count != 1 || first_request_cycle < 0) begin
+      fail("the picture figures need a run of one picture");
+      return;
+    end
+    for (int k = 0; k < count; k++) begin
+      if (header_cycle[k] < 0 || last_cycle[k] < 0) begin
+        fail($sformatf("no header or last word seen for macroblock %0d", k));
+        return;
+      end
+    end
+
+    // Header intervals mid-row, and the three around each row change that
+    // the mid-row figure leaves out
+    mid_total = 0;
+    mid_worst = 0;
+    mid_count = 0;
+    row_total = 0;
+    row_worst = 0;
+    row_count = 0;
+    for (int k = 1; k < count; k++) begin
+      longint interval;
+      interval = header_cycle[k] - header_cycle[k - 1];
+      if (k % width >= 1 && k % width <= width - 3) begin
+        mid_total = mid_total + interval;
+        mid_count = mid_count + 1;
+        mid_worst = interval > mid_worst ? interval : mid_worst;
+      end else begin
+        row_total = row_total + interval;
+        row_count = row_count + 1;
+        row_worst = interval > row_worst ? interval : row_worst;
+      end
+    end
+    span = last_cycle[count - 1] - first_request_cycle;
+    period = real'(span) / real'(count);
+    $display("picture: %0d x %0d macroblocks, first request at core_clk cycle %0d, first header %0d, last header %0d, last word %0d",
+             width, picture_height[0], first_request_cycle, header_cycle[0], header_cycle[count - 1],
+             last_cycle[count - 1]);
+    if (mid_count > 0) begin
+      $display("picture: %0d mid-row header intervals, mean %0.1f, worst %0d", mid_count,
+               real'(mid_total) / real'(mid_count), mid_worst);
+    end
+    if (row_count > 0) begin
+      $display("picture: %0d header intervals at row changes, mean %0.1f, worst %0d", row_count,
+               real'(row_total) / real'(row_count), row_worst);
+    end
+    $display("picture: %0d cycles for %0d macroblocks, %0.1f cycles a macroblock (design %0d, 25 frames/s %0d)", span,
+             count, period, PERIOD_DESIGN, PERIOD_FRAME_RATE);
+    $display("FIGURE picture_mb_cycles %0.1f", period);
+    if (mid_worst > PERIOD_DESIGN) begin
+      fail($sformatf("worst mid-row interval of %0d cycles is over the %0d of the design", mid_worst, PERIOD_DESIGN));
+    end
+    if (period > real'(PERIOD_FRAME_RATE)) begin
+      fail($sformatf("%0.1f cycles a macroblock is over the %0d of 25 frames/s", period, PERIOD_FRAME_RATE));
+    end
+
+    // Latency of every macroblock of a P picture
+    if (int'(params[PICTURE_BASE]) == PICTURE_P) begin
+      longint latency_total;
+      longint latency_worst;
+      int     worst_macroblock;
+      latency_total = 0;
+      latency_worst = -1;
+      worst_macroblock = -1;
+      for (int k = 0; k < count; k++) begin
+        longint filled;
+        longint delay;
+        filled = last_current_beat[(k / width) * WIDTH_LIMIT + k % width];
+        if (filled < 0) begin
+          fail($sformatf("no current-picture beat seen for macroblock %0d", k));
+          return;
+        end
+        delay = last_cycle[k] - filled;
+        latency_total = latency_total + delay;
+        if (delay > latency_worst) begin
+          latency_worst = delay;
+          worst_macroblock = k;
+        end
+      end
+      $display("latency: %0d macroblocks, mean %0.1f, worst %0d at macroblock (%0d,%0d), limit %0d", count,
+               real'(latency_total) / real'(count), latency_worst, worst_macroblock % width,
+               worst_macroblock / width, LATENCY_LIMIT);
+      $display("FIGURE mb_latency %0d", latency_worst);
+      if (latency_worst > LATENCY_LIMIT) begin
+        fail($sformatf("latency of %0d cycles is over the limit of %0d", latency_worst, LATENCY_LIMIT));
+      end
     end
   endtask
 
@@ -641,6 +795,9 @@ module me_transform_tb;
                coef_words, recon_beats, requests_taken, beats_sent);
       if (measure == MEASURE_CYCLES) begin
         report_cycles();
+      end
+      if (measure == MEASURE_PICTURE) begin
+        report_picture();
       end
       if (measure == MEASURE_LATENCY) begin
         if (worst_latency < 0) begin

@@ -1,7 +1,11 @@
 // VLC model that takes the output words under back-pressure and checks them against the expected stream.
 `timescale 1ns/1ps
 
-module tb_coef_sink (
+module tb_coef_sink #(
+  parameter int MACROBLOCK_LIMIT = 32,
+  parameter int WIDTH_LIMIT = 8,
+  parameter int COEF_LIMIT = 8192
+) (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        fs_rst_n,
@@ -17,7 +21,7 @@ module tb_coef_sink (
   input  logic        hold,
   input  int          seed,
   input  longint      core_cycle,
-  input  longint      last_current_beat [32],
+  input  longint      last_current_beat [MACROBLOCK_LIMIT],
   input  logic        coef_valid,
   output logic        coef_ready,
   input  logic [31:0] coef_data,
@@ -29,14 +33,15 @@ module tb_coef_sink (
   output logic        open_at_cut,
   output int          aborts,
   output logic        complete,
-  output longint      header_cycle [64],
+  output longint      header_cycle [MACROBLOCK_LIMIT],
+  output longint      last_cycle [MACROBLOCK_LIMIT],
   output longint      worst_latency,
   output int          errors
 );
 
   import tb_package::*;
 
-  logic [32:0] expected [8192];
+  logic [32:0] expected [COEF_LIMIT];
   logic [31:0] random_state;
   int          position;
   int          macroblock;
@@ -65,6 +70,7 @@ module tb_coef_sink (
     coef_ready = 1'b0;
     foreach (header_cycle[i]) begin
       header_cycle[i] = -1;
+      last_cycle[i] = -1;
     end
     wait (loaded);
     $readmemh({case_directory(), "/coef.hex"}, expected);
@@ -169,7 +175,7 @@ module tb_coef_sink (
                            want[31:0], want[32]));
           end
           if (want[31:30] == 2'd0) begin
-            if (picture == 0 && macroblock < 64) begin
+            if (picture == 0 && macroblock < MACROBLOCK_LIMIT) begin
               header_cycle[macroblock] = core_cycle;
             end
             // Hold ready low from the header of the last macroblock of a picture
@@ -180,7 +186,11 @@ module tb_coef_sink (
             end
           end
           if (want[32]) begin
-            filled = last_current_beat[(macroblock / picture_width[picture]) * 8 + macroblock % picture_width[picture]];
+            if (picture == 0 && macroblock < MACROBLOCK_LIMIT) begin
+              last_cycle[macroblock] = core_cycle;
+            end
+            filled = last_current_beat[(macroblock / picture_width[picture]) * WIDTH_LIMIT
+                                       + macroblock % picture_width[picture]];
             if (filled >= 0 && core_cycle - filled > worst_latency) begin
               worst_latency = core_cycle - filled;
             end

@@ -1,7 +1,10 @@
 // Frame-store controller model that answers fetch requests from its picture planes after a fixed latency.
 `timescale 1ns/1ps
 
-module tb_frame_store (
+module tb_frame_store #(
+  parameter int WIDTH_LIMIT = 8,
+  parameter int HEIGHT_LIMIT = 4
+) (
   input  logic        fs_clk,
   input  logic        fs_rst_n,
   input  logic        core_rst_n,
@@ -29,7 +32,7 @@ module tb_frame_store (
   input  logic        fill_ready,
   output logic [63:0] fill_data,
   output logic        reset_trigger,
-  output longint      last_current_beat [32],
+  output longint      last_current_beat [WIDTH_LIMIT*HEIGHT_LIMIT],
   output int          requests_taken,
   output int          beats_sent,
   output int          beats_owed,
@@ -38,8 +41,8 @@ module tb_frame_store (
 
   import tb_package::*;
 
-  localparam int ROWS = 64;
-  localparam int WORDS = 16;
+  localparam int ROWS = 16 * HEIGHT_LIMIT;
+  localparam int WORDS = 2 * WIDTH_LIMIT;
   localparam int PLANES = 9;
   localparam int RESET_FS = 2;
   localparam logic [31:0] FIRST_REQUEST = {2'd0, 2'd0, 10'd0, 10'd0, 2'd1, 6'd15};
@@ -250,7 +253,7 @@ module tb_frame_store (
         if (picture == 0) begin
           row = int'(active.word[17:8]) + beat / (int'(active.word[7:6]) + 1);
           column = int'(active.word[27:18]) + 8 * (beat % (int'(active.word[7:6]) + 1));
-          last_current_beat[(row / 16) * 8 + column / (plane == 0 ? 16 : 8)] = core_cycle;
+          last_current_beat[(row / 16) * WIDTH_LIMIT + column / (plane == 0 ? 16 : 8)] = core_cycle;
         end
 
         if (reset_kind == RESET_FS && !reset_trigger && words_checked >= reset_after_words

@@ -1,7 +1,9 @@
 // Frame-store model of the reconstruction port, placing beats by their count from recon_first.
 `timescale 1ns/1ps
 
-module tb_recon_sink (
+module tb_recon_sink #(
+  parameter int RECON_LIMIT = 4096
+) (
   input  logic        fs_clk,
   input  logic        fs_rst_n,
   input  logic        core_rst_n,
@@ -28,7 +30,7 @@ module tb_recon_sink (
 
   import tb_package::*;
 
-  logic [63:0] expected [4096];
+  logic [63:0] expected [RECON_LIMIT];
   logic [31:0] random_state;
   int          last_picture;
   int          resets;
