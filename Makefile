@@ -23,7 +23,8 @@ STAGE_ENV = DESIGN=$(DESIGN) RESULTS=$(BUILD) SETUP_DIR=$(SETUP) SDC=$(FLOW_SDC)
 RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
 SETUP_FILES = $(SETUP)/sg13g2_tech.lef $(SETUP)/tracks.tcl $(SETUP)/dont_use.txt \
-  $(SETUP)/clock_cells.txt $(SETUP)/logic_cells.txt $(SETUP)/layer_rc.tcl $(SETUP)/layer_rc_global_route.tcl
+  $(SETUP)/clock_cells.txt $(SETUP)/logic_cells.txt $(SETUP)/layer_rc.tcl $(SETUP)/layer_rc_global_route.tcl \
+  $(foreach corner,slow fast,$(SETUP)/layer_rc_$(corner).tcl $(SETUP)/layer_rc_global_route_$(corner).tcl)
 VIEW_INPUTS = flow/read_views.tcl $(SETUP_FILES)
 
 # A stage reruns when the content of its inputs, or a setting it takes, changes.
@@ -175,12 +176,14 @@ $(BUILD)/ci_checks.txt: $(BUILD)/4_gpl.odb flow/ci_checks.tcl $(SDC_FILES)
 check-floorplan: $(BUILD)/4_gpl.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py $(BUILD)/4_gpl.odb
 
-# A macro moved out of its row and turned must fail the check.
+# A macro moved out of its row and turned, and a die grown past the frozen
+# outline, must fail the check.
 check-floorplan-fails: $(BUILD)/4_gpl.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python tests/cases/floorplan_broken.py $(BUILD)/4_gpl.odb build/floorplan_broken.odb
 	! $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py build/floorplan_broken.odb \
 	  $(BUILD)/2_floorplan.odb > build/floorplan_broken.txt
 	grep -q 'FAIL u_win1.u_macro is turned to R90' build/floorplan_broken.txt
+	grep -q 'FAIL die is 2370.72 x 1580.04 um, not the frozen' build/floorplan_broken.txt
 
 # The specification limits core_clk skew and insertion delay at every corner, SRAM
 # clock pins included. The routed design is judged on the parasitics that a

@@ -1,19 +1,21 @@
 source flow/read_views.tcl
 read_db $::env(RESULTS)/5_place.odb
 read_sdc $::env(SDC)
-source $::env(SETUP_DIR)/layer_rc.tcl
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+foreach corner {slow fast} {
+  source $::env(SETUP_DIR)/layer_rc_$corner.tcl
+}
 set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "\n"]
 
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8 on every output, clock buffers too,
 # so leaf clusters hold 8 sinks at most. Trunk repeaters every 300 um gave
-# 0.6 ns less insertion delay at the slow corner than every 100 um.
+# 0.6 ns less insertion delay at the slow corner than every 100 um. Leaf
+# clusters up to 200 um across left coarse-array clock pins at 159 ps of
+# slew at the typical corner, against 150, so they span 100 um at most.
 # The SRAM clock pins stay sinks of the core_clk tree.
 set clock_buffers [lsearch -all -inline [split [string trim [read [open $::env(SETUP_DIR)/clock_cells.txt]]] "\n"] sg13g2_buf_*]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 300 -repair_clock_nets
 
 # GATED TREE ROOTS

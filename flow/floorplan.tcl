@@ -15,7 +15,17 @@ puts "cells with ABC buffers $cells_with_buffers, without $cells_without_buffers
 set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
 
-# CORE SIZE
+# OUTLINE
+# Fixed at RTL freeze (commit 4a62bde), where the scan netlist's cells and the
+# SRAMs filled 53% of the core. The die is 3:2 and the core is inset by 32
+# sites and 4 rows on every side.
+set die_width 2370.24
+set die_height 1580.04
+set margin_x 15.36
+set margin_y 15.12
+set core_width [expr {$die_width - 2.0 * $margin_x}]
+set core_height [expr {$die_height - 2.0 * $margin_y}]
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -28,24 +38,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is 3:2 with the core inset by a margin on every side, which gives a
-# quadratic in the core height.
-set row_height 3.78
-set site_width 0.48
-set margin_x [expr {32 * $site_width}]
-set margin_y [expr {4 * $row_height}]
-set linear [expr {3.0 * $margin_y - 2.0 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 6.0 * $core_target)) / 3.0}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {1.5 * ($core_height + 2.0 * $margin_y) - 2.0 * $margin_x}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,9 +1,9 @@
 source flow/read_views.tcl
 read_db $::env(RESULTS)/3_pdn.odb
 read_sdc $::env(SDC)
-source $::env(SETUP_DIR)/layer_rc.tcl
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+foreach corner {slow fast} {
+  source $::env(SETUP_DIR)/layer_rc_$corner.tcl
+}
 set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "\n"]
 
 # PORT BUFFERS

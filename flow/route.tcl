@@ -2,9 +2,9 @@ source flow/read_views.tcl
 read_db $::env(RESULTS)/7_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(SETUP_DIR)/layer_rc_global_route.tcl
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+foreach corner {slow fast} {
+  source $::env(SETUP_DIR)/layer_rc_global_route_$corner.tcl
+}
 
 # ENTRY CHECK
 # Detailed routing takes about an hour here, so it starts only from a

@@ -5,6 +5,8 @@ from pathlib import Path
 import odb
 
 UTILIZATION = 0.53
+DIE = (2370.24, 1580.04)
+CORE_INSET = (15.36, 15.12)
 CHANNEL = 40.0
 PIN_SIDES = {
     "west": [r"fill_.*", r"req_.*", r"recon_.*", r"fs_clk", r"fs_rst_n"],
@@ -47,10 +49,16 @@ utilization = area / core_area
 if abs(utilization - UTILIZATION) > 0.01:
     fail(f"utilization at floorplan is {utilization:.3f}, not {UTILIZATION}")
 
-# DIE
+# DIE AND CORE, FIXED AT RTL FREEZE
 aspect = die.dx() / die.dy()
 if abs(aspect - 1.5) > 0.01:
     fail(f"die is {die.dx() * microns:.1f} x {die.dy() * microns:.1f} um, not 3:2 wide")
+if (die.xMin(), die.yMin()) != (0, 0) or (round(die.dx() * microns, 3), round(die.dy() * microns, 3)) != DIE:
+    fail(f"die is {die.dx() * microns:.2f} x {die.dy() * microns:.2f} um, not the frozen {DIE[0]} x {DIE[1]} um")
+inset = (round((core.xMin() - die.xMin()) * microns, 3), round((core.yMin() - die.yMin()) * microns, 3),
+         round((die.xMax() - core.xMax()) * microns, 3), round((die.yMax() - core.yMax()) * microns, 3))
+if inset != CORE_INSET * 2:
+    fail(f"core is inset {inset} um from the die, not the frozen {CORE_INSET} um on every side")
 
 # MACROS
 for inst in macros:

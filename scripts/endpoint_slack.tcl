@@ -7,9 +7,10 @@ if {![file exists $database]} {
 # SLOW CORNER ONLY
 # Sign-off times one corner a session, so only the slow views are read.
 read_db $database
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+define_corners slow
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(MACROS) {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 
 # FUNCTIONAL CONSTRAINTS
@@ -19,9 +20,8 @@ if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/me_transform_func.sdc
+# The layer RC file is the flow's slow one, which carries sign-off's spread.
 source $::env(LAYER_RC)
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 
 # PARASITICS
 switch $::env(PARASITICS) {

@@ -18,6 +18,11 @@ grt_path = Path(os.environ.get("GRT_ODB", results / "7_grt.odb"))
 routed_path = Path(os.environ.get("ROUTED_ODB", results / "6_final.odb"))
 layer_rc_path = Path(os.environ.get("LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc.tcl"))
 grt_layer_rc_path = Path(os.environ.get("GRT_LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route.tcl"))
+# Endpoints are compared at sign-off's slow corner: the global route through
+# the flow's slow layer RC, the routed database extracted and scaled by 1.12.
+grt_slow_rc_path = Path(os.environ.get("GRT_SLOW_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route_slow.tcl"))
+routed_slow_rc_path = Path(os.environ.get("SLOW_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_slow.tcl"))
+SLOW_SCALE = 1.12
 report_path = Path(os.environ.get("REPORT", results / "rc_correlation.rpt"))
 rules = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 work = report_path.parent / report_path.stem
@@ -43,7 +48,7 @@ def finish():
     sys.exit(1 if faults else 0)
 
 
-for path in (grt_path, routed_path, layer_rc_path, grt_layer_rc_path, rules):
+for path in (grt_path, routed_path, layer_rc_path, grt_layer_rc_path, grt_slow_rc_path, routed_slow_rc_path, rules):
     if not path.is_file():
         fail(f"{path} is missing")
 if faults:
@@ -58,9 +63,9 @@ say(f"OpenRCX rules {rules}")
 # Each database needs its own session, so the two slack lists come from
 # child runs while this one extracts the layers.
 sessions = {}
-for name, database, parasitics, rc_path in (("grt", grt_path, "global_routing", grt_layer_rc_path),
-                                            ("routed", routed_path, "extracted", layer_rc_path)):
-    settings = dict(os.environ, ODB=str(database), PARASITICS=parasitics, CLOCKS="propagated", CAP_SCALE="1.0",
+for name, database, parasitics, rc_path, scale in (("grt", grt_path, "global_routing", grt_slow_rc_path, 1.0),
+                                                   ("routed", routed_path, "extracted", routed_slow_rc_path, SLOW_SCALE)):
+    settings = dict(os.environ, ODB=str(database), PARASITICS=parasitics, CLOCKS="propagated", CAP_SCALE=str(scale),
                     LAYER_RC=str(rc_path), SLACK_FILE=str(work / f"{name}.slack"),
                     SPEF_FILE=str(work / f"{name}.spef"))
     (work / f"{name}.slack").unlink(missing_ok=True)
@@ -166,7 +171,7 @@ if stopped:
     finish()
 spef = (work / "routed.spef").read_text()
 unit = {"PF": 1000.0, "FF": 1.0}[re.search(r"^\*C_UNIT 1 (\S+)", spef, re.M)[1]]
-default_total = sum(float(value) for value in re.findall(r"^\*D_NET \S+ (\S+)", spef, re.M)) * unit
+default_total = sum(float(value) for value in re.findall(r"^\*D_NET \S+ (\S+)", spef, re.M)) * unit / SLOW_SCALE
 say(f"default extraction (merged segments) total {default_total / 1000:.2f} pF")
 slacks = {}
 for name in sessions:

@@ -14,20 +14,21 @@ CRITICAL = 1000
 results = Path(os.environ["RESULTS"])
 table_path = Path(os.environ.get("MARGINS", "doc/stage_margins.csv"))
 report_path = Path(os.environ.get("REPORT", results / "stage_margins.rpt"))
-layer_rc_path = Path(os.environ.get("LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc.tcl"))
-grt_layer_rc_path = Path(os.environ.get("GRT_LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route.tcl"))
+layer_rc_path = Path(os.environ.get("LAYER_RC", Path(os.environ["SETUP_DIR"]) / "layer_rc_slow.tcl"))
+grt_layer_rc_path = Path(os.environ.get("GRT_LAYER_RC",
+                                        Path(os.environ["SETUP_DIR"]) / "layer_rc_global_route_slow.tcl"))
 work = report_path.parent / report_path.stem
 work.mkdir(parents=True, exist_ok=True)
 
 # STAGES
-# The detailed-route stage is timed with the kit's rules as they are, and
-# the final slack with sign-off's slow corner, which raises every
-# extracted capacitance by 12% (max RC).
+# Every stage is timed at sign-off's slow corner, which raises every
+# capacitance by 12% (max RC): the estimates through the flow's slow layer
+# RC, the extracted databases by scaling OpenRCX's result.
 stages = [
     ("placement", Path(os.environ.get("PLACE_ODB", results / "5_place.odb")), "placement", "ideal", 1.0),
     ("clock tree", Path(os.environ.get("CTS_ODB", results / "6_cts.odb")), "placement", "propagated", 1.0),
     ("global route", Path(os.environ.get("GRT_ODB", results / "7_grt.odb")), "global_routing", "propagated", 1.0),
-    ("detailed route", Path(os.environ.get("ROUTE_ODB", results / "8_route.odb")), "extracted", "propagated", 1.0),
+    ("detailed route", Path(os.environ.get("ROUTE_ODB", results / "8_route.odb")), "extracted", "propagated", 1.12),
 ]
 final = ("final", Path(os.environ.get("FINAL_ODB", results / "6_final.odb")), "extracted", "propagated", 1.12)
 

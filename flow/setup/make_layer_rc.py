@@ -161,3 +161,23 @@ for line in lines:
         fields[-1] = f"{float(fields[-1]) * GLOBAL_ROUTE_METAL2:.5e}"
     global_route_lines.append(" ".join(fields))
 (output / "layer_rc_global_route.tcl").write_text("\n".join(global_route_lines) + "\n")
+
+# CORNER SPREAD
+# The kit has one set of nominal extraction rules. Sign-off times the slow
+# corner at 1.12 times the extracted capacitance and the fast corner at 0.88
+# times it, so the estimates of every stage take the same spread. Resistance
+# stays nominal, as in sign-off.
+CAPACITANCE_SPREAD = {"slow": 1.12, "fast": 0.88}
+
+for corner, scale in CAPACITANCE_SPREAD.items():
+    for name, source in (("layer_rc", lines), ("layer_rc_global_route", global_route_lines)):
+        corner_lines = []
+        for line in source:
+            fields = line.split()
+            fields.insert(1, f"-corner {corner}")
+            if "-capacitance" in fields:
+                fields[-1] = f"{float(fields[-1]) * scale:.5e}"
+            corner_lines.append(" ".join(fields))
+        corner_lines.append(f"set_wire_rc -corner {corner} -signal -layers {{Metal2 Metal3 Metal4 Metal5}}")
+        corner_lines.append(f"set_wire_rc -corner {corner} -clock -layers {{Metal3 Metal4 Metal5}}")
+        (output / f"{name}_{corner}.tcl").write_text("\n".join(corner_lines) + "\n")

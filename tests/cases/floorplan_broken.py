@@ -14,4 +14,8 @@ window.setPlacementStatus("PLACED")
 window.setOrient("R90")
 window.setLocation((core.xMin() + core.xMax()) // 2, (core.yMin() + core.yMax()) // 2)
 
+# The die grows by one site to the east
+die = block.getDieArea()
+block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 480, die.yMax()))
+
 odb.write_db(database, sys.argv[2])
