@@ -1,4 +1,15 @@
+# BLOCK SETTINGS
+# What a block sets, beside its RTL (design.json), its constraints and the
+# floorplan scripts flow/floorplan.tcl, flow/macros.tcl and flow/pins.tcl.
 DESIGN ?= me_transform
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CLOCK_PERIOD_PS = 8474
+FLOW_SDC = constraints/me_transform_flow.sdc
+SDC_FILES = constraints/me_transform.sdc constraints/me_transform_flow.sdc \
+  constraints/me_transform_func.sdc constraints/me_transform_shift.sdc
+
+# TOOLS AND FOLDERS
 BUILD ?= build/$(DESIGN)
 SETUP ?= build/setup
 NUM_THREADS ?= 4
@@ -11,13 +22,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
 DESIGN_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
-  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
-CLOCK_PERIOD_PS = 8474
-FLOW_SDC = constraints/me_transform_flow.sdc
-SDC_FILES = constraints/me_transform.sdc constraints/me_transform_flow.sdc \
-  constraints/me_transform_func.sdc constraints/me_transform_shift.sdc
 
 STAGE_ENV = DESIGN=$(DESIGN) RESULTS=$(BUILD) SETUP_DIR=$(SETUP) SDC=$(FLOW_SDC) MACROS="$(MACROS)"
 RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
@@ -273,8 +278,10 @@ OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check
 # SIGN-OFF
 # The command runs first, so that the clock check reads its parasitics. Every
 # own check runs even when an earlier one fails, and make fails at the end.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.gds
-	-signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT)
+	-signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # IR FEED POINTS
@@ -284,11 +291,18 @@ power-sources: $(BUILD)/3_pdn.odb scripts/power_sources.py
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/power_sources.py $< signoff/$(DESIGN).power.toml
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session of its own, with one corner loaded.
+# Each timing model is written in a session of its own, with one corner
+# loaded and that corner's SPEF. VIEW_ODB may name another database, which
+# make then takes as it stands. The session also writes the OCV shift of
+# each input check, and add_model_ocv.py adds the shifts to the model's
+# nominal setup and hold values.
 VIEWS ?= build/views
-VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
-RUN_VIEW = $(STAGE_ENV) VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
+VIEW_ODB ?= $(BUILD)/6_final.odb
+VIEW_PARASITICS = $(VIEWS)/$(DESIGN)_slow.spef $(VIEWS)/$(DESIGN)_fast.spef
+VIEW_MODELS = $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_PARASITICS) \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEW_MODELS)
+RUN_VIEW = $(STAGE_ENV) VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) $(OPENROAD) -no_init -exit -threads $(NUM_THREADS)
 
 views: $(VIEW_FILES)
 
@@ -296,15 +310,40 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef &: $(BUILD)/6_final.odb flow/views.tcl
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_PARASITICS) &: $(VIEW_ODB) flow/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=abstract CORNERS=slow $(RUN_VIEW) -log $(VIEWS)/abstract.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_PARASITICS) $(SDC_FILES) flow/views.tcl
 	VIEW=$* CORNERS="slow fast" $(RUN_VIEW) -log $(VIEWS)/$*_sdc.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(SDC_FILES)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(SDC_FILES) flow/views.tcl scripts/add_model_ocv.py
 	VIEW=$* CORNERS=$* $(RUN_VIEW) -log $(VIEWS)/$*_lib.log flow/views.tcl
+	$(PYTHON) scripts/add_model_ocv.py $(VIEWS)/ocv/$(DESIGN)_$*_nominal.lib $(VIEWS)/ocv/$(DESIGN)_$*_shifts.txt $@
+
+# VIEW CHECK
+# The abstract against the database, and each corner's model against the
+# flat block at that corner.
+.PHONY: check-views check-views-fails
+CHECK_VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEW_PARASITICS) $(VIEWS)/$(DESIGN)_func.sdc $(VIEW_MODELS)
+
+check-views: $(CHECK_VIEW_FILES) $(VIEW_ODB)
+	$(STAGE_ENV) VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) NUM_THREADS=$(NUM_THREADS) \
+	  $(OPENROAD) -no_init -exit -python scripts/check_views.py
+
+# cmd_valid moved to the west edge of the LEF must fail the check, and so
+# must a slow model with coef_valid's clock-to-output raised by a fifth and
+# cmd_valid's setup values lowered by 0.1 ns.
+VIEWS_BROKEN = build/views_broken
+
+check-views-fails: $(CHECK_VIEW_FILES) $(VIEW_ODB)
+	$(PYTHON) tests/cases/views_broken.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_BROKEN)
+	! LEF=$(VIEWS_BROKEN)/$(DESIGN).lef SLOW_LIB=$(VIEWS_BROKEN)/$(DESIGN)_slow.lib CORNERS=slow \
+	  REPORT=$(VIEWS_BROKEN)/check_views.rpt $(STAGE_ENV) VIEWS=$(VIEWS) VIEW_ODB=$(VIEW_ODB) NUM_THREADS=$(NUM_THREADS) \
+	  $(OPENROAD) -no_init -exit -python scripts/check_views.py > /dev/null
+	grep -q '^FAIL pin cmd_valid is on the west edge in the LEF, east in the database' $(VIEWS_BROKEN)/check_views.rpt
+	grep -q '^FAIL coef_valid clock-to-output at slow is .* ns in the model' $(VIEWS_BROKEN)/check_views.rpt
+	grep -q '^FAIL cmd_valid setup slack at slow is .* ns in the model' $(VIEWS_BROKEN)/check_views.rpt
 
 # FULL PICTURE
 # One 720x576 B picture with two references and a low-delay P picture of

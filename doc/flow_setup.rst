@@ -49,6 +49,12 @@ Generated set-up
      - the same rules
      - as ``layer_rc.tcl``, with Metal2 scaled for the global-route
        estimate (see Layer RC)
+   * - ``layer_rc_slow.tcl``, ``layer_rc_fast.tcl`` and their
+       ``_global_route`` forms
+     - ``make_layer_rc.py``
+     - the same rules
+     - the two files above for one corner each, capacitance times 1.12
+       (slow) or 0.88 (fast), with the wire RC of that corner
 
 The set-up may only remove cells or tighten rules. ``check_setup.py``
 (``make check-setup``) fails when ``dont_use.txt`` frees a cell that the
@@ -63,6 +69,40 @@ stay in ``dont_use.txt``, so synthesis and repair never pick them. They
 enter the block only as instances, the gate through ``clock_gate`` and the
 latch through scan stitching, which is why they appear in
 ``clock_cells.txt``.
+
+Starting a new block
+--------------------
+
+The generated set-up holds for any block on this kit. A new block sets the
+items below, and nothing else in ``flow/`` names me_transform.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+     - me_transform
+   * - design name, SRAM macros, clock period for synthesis, the flow's
+       constraints and the mode constraints
+     - ``BLOCK SETTINGS`` at the top of the Makefile
+     - ``me_transform``, five SRAM masters, 8,474 ps
+   * - RTL files and bench
+     - ``design.json``
+     - 
+   * - die and core outline
+     - ``flow/floorplan.tcl`` (``OUTLINE``), held by
+       ``scripts/check_floorplan.py``
+     - 2,370.24 x 1,580.04 um, fixed at RTL freeze
+   * - macro rows and pin groups
+     - ``flow/macros.tcl``, ``flow/pins.tcl``
+     - see the plan's floorplan
+   * - routed context of the layer RC and the global-route Metal2 factor
+     - ``flow/setup/make_layer_rc.py``
+     - measured on me_transform; a new block starts from these and takes
+       them again from its first route
+   * - stage margins
+     - ``doc/stage_margins.csv``
+     - derived on me_transform (see Stage margins)
 
 Layer RC
 --------
@@ -195,6 +235,16 @@ extracted minus estimated slack over the 1,000 worst endpoints from
 150 ps, most of them short multiplier nets whose one-gcell routes the
 estimate still overstates. The factor depends on the block's pins per mm
 of Metal2 and is taken again from each routed run.
+
+The kit has one set of nominal extraction rules. Sign-off times the slow
+corner at 1.12 times the extracted capacitance and the fast corner at 0.88
+times it, the spread of the kit's other rule sets. Every stage from global
+placement to the ECO therefore reads ``layer_rc_slow.tcl`` and
+``layer_rc_fast.tcl`` (or their global-route forms), which set each
+corner's layer and wire RC with that spread. Resistance stays nominal, as
+in sign-off. Repair then works against the capacitance that sign-off
+times, and a stage's slack is sign-off's view of that stage. On the
+frozen RTL this cost 0.3% of area at the global route (run 08).
 
 Correlation with OpenRCX
 ------------------------

@@ -12,7 +12,8 @@ Views
 -----
 
 ``make views`` writes every view from the final database into
-``build/views``. Nothing in it is committed.
+``build/views``. Nothing in it is committed. ``VIEW_ODB`` names another
+database, which make then takes as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -26,19 +27,117 @@ Views
        over the core
    * - ``me_transform_slow.lib``, ``me_transform_fast.lib``
      - timing models at slow_1p08V_125C and fast_1p32V_m40C, functional
-       mode, each written in a session with only its own corner loaded
+       mode, each written in a session with only its own corner and its
+       own SPEF loaded
    * - ``me_transform.v``, ``me_transform_power.v``
      - gate-level netlist, without and with supply pins
-   * - ``me_transform.spef``
-     - parasitics from OpenRCX with the kit's rules
+   * - ``me_transform_slow.spef``, ``me_transform_fast.spef``
+     - parasitics from one OpenRCX extraction with the kit's rules, with
+       the capacitance taken times 1.12 at the slow corner and times 0.88
+       at the fast corner, as in sign-off
    * - ``me_transform_func.sdc``, ``me_transform_shift.sdc``
-     - the block's constraints by mode, with the port budgets resolved to
-       numbers
+     - the block's constraints by mode, each port budget tied to the clock
+       pin of the register nearest the mean clock arrival
 
-The timing models are written from extracted parasitics with the 5% OCV
-derates of the block's own sign-off and without the port drivers of its
+The timing models are written without the port drivers of the block's
 constraints, since the chip's own drivers take their place. The SRAM
 timing comes from the kit's Liberty views at both corners.
+
+A model must be timed with propagated clocks. It carries the block's clock
+tree as minimum and maximum clock-tree-path arcs, and with an ideal clock
+OpenSTA takes that insertion delay out of its other arcs.
+
+OpenSTA's ``write_timing_model`` sets the derates aside, so it writes the
+nominal delays of its corner. The chip's own 5% derates reach the model's
+clock-to-output arcs as they reach any cell, and these arcs stay nominal.
+They do not reach the model's setup and hold values, which are checks, so
+we add the block's OCV to those values after the model is written:
+
+- In the session that writes the model, each input is timed with the
+  block's derates and without them, for each input transition, check and
+  capturing clock.
+- The shift is the change in the latest arrival at the port that meets
+  setup, or in the earliest that meets hold. The port's own arrival, which
+  the chip sets, drops out of it.
+- ``scripts/add_model_ocv.py`` adds each shift to every value of the
+  matching setup or hold table, and says so in the library comment. A
+  check table without a shift stops the build.
+
+Each shift comes to about 5% of the data path and the capturing clock tree
+behind the input's worst check, so a chip that times the model sees the
+input slack of the block's own sign-off. The resets and the scan inputs are
+bounded by ``set_max_delay`` in functional mode and have no clocked figure,
+so their model checks stay nominal. The model as OpenSTA wrote it and the
+shifts are kept in ``build/views/ocv``.
+
+View check
+~~~~~~~~~~
+
+``make check-views`` holds the abstract and the models to the final
+database. ``make check-views-fails`` shows that it fails on a LEF with
+``cmd_valid`` moved to the west edge, and on a slow model whose
+``coef_valid`` clock-to-output is raised by a fifth and whose ``cmd_valid``
+setup values are lowered by 0.1 ns.
+
+The abstract is read line by line, and a line that the check does not know
+fails it. We compare:
+
+- the macro SIZE with the die;
+- every port of the database, which must be in the LEF with the same
+  direction and use, on the same die edge and layer, with the same shapes;
+- the LEF's pins, which must all be ports of the database.
+
+At each corner the block is timed flat, from the final database with that
+corner's SPEF and the functional constraints, one corner loaded. The port
+drivers are left out on both sides, as in the model. The model is timed in
+a wrapper netlist that instantiates ``me_transform``. Its clocks, clock
+uncertainty, propagated clocks, derates and port loads are those of the
+written ``me_transform_func.sdc``, and each port delay counts from the
+clock arrival that the flat run measured at its reference register. Every
+input must arrive at the same time in both runs, to within 1 ps, before a
+figure is compared. Each figure is compared port by port, and the table
+gives the worst of each group.
+
+Setup and hold slack are compared with the OCV shifts in the model. The
+shifts are measured on the same flat timing as the block side of the
+check, so for these figures the check shows that the model's nominal
+checks are right and that each shift reaches its own table. It is not an
+independent measure of the OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - port groups
+   * - setup slack, hold slack
+     - ``fill_*``, ``req_ready``, ``recon_ready``, ``cmd_*``, ``coef_ready``
+   * - clock-to-output, the latest arrival at the port after the launching
+       clock edge
+     - ``fill_ready``, ``req_*``, ``recon_*``, ``cmd_ready``, ``coef_*``
+
+A port fails when its model figure differs from the flat one by more than
+20 ps. Both runs take the same extracted delays, so what is left is the
+interpolation of the model's load tables and its scalar checks. 20 ps is
+0.25% of the ``core_clk`` period and well under the 50 ps hold
+uncertainty. A port that has a figure in one run and none in the other
+fails, and so does a group without any figure, a missing file, a session
+that stops or a line of its output that cannot be read.
+
+These are not compared:
+
+- The resets and the scan inputs and outputs. In functional mode they are
+  bounded by ``set_max_delay -ignore_clock_latency``, while their model
+  arcs include the clock latency, so the two have no common figure.
+  ``scan_en`` and ``test_mode`` are held by case analysis.
+- ``req_data[7]`` and ``req_data[18]`` to ``req_data[20]``, which are
+  constant and are checked only to be untimed in both runs.
+- The earliest clock-to-output. The model keeps only the latest one, so
+  hold at the chip's registers behind the block's outputs is timed with
+  the late delay.
+- Scan shift mode, for which no model is written.
+- The dependence on input transition, since the model's checks are scalar
+  and both runs have ideal input transitions.
+- The LEF obstructions, the netlist and the GDS.
 
 Outline and pins
 ----------------
