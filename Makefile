@@ -273,7 +273,8 @@ check-margins-fails: $(BUILD)/6_final.odb
 	grep -q '^FAIL .*clock tree margin' build/margins_tightened/stage_margins.rpt
 
 OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
-  check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-rc-fails check-margins check-margins-fails
+  check-xcheck-fails check-clock check-clock-fails check-idle-power check-rc check-rc-fails check-margins check-margins-fails \
+  check-views check-views-fails
 
 # SIGN-OFF
 # The command runs first, so that the clock check reads its parasitics. Every
