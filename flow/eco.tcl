@@ -28,35 +28,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# WIRE PROCEDURES
-# A wire's signature is its opcode count and a checksum of its opcodes and
-# coordinates, without the wire-type bits.
-proc wire_signature {wire} {
-  set sum 0
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    set sum [expr {($sum * 31 + ([$wire getOpcode $index] & 31) * 7 + [$wire getData $index]) % 2147483647}]
-  }
-  return "[$wire length] $sum"
-}
-
-proc wire_length {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set length 0
-  set last {}
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
-      set last {}
-    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      if {$last ne {}} {
-        set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
-      }
-      set last [list $x $y]
-    }
-  }
-  return $length
-}
+source flow/wires.tcl
 
 # The detailed router rewrites every routed wire except FIXED ones, and
 # reroutes neighbours and clock trunks around a change. A held net gets a
@@ -258,11 +230,10 @@ global_route -end_incremental
 # LOCAL ROUTE
 # Every routed net is held except the free ones and those with a pin within
 # 10 um of a changed cell, which the router may move aside for the new pins.
-# Held wires can't move, so a marker against one stays for every later
-# iteration: each route stops early, every held net that a marker names
-# gets its own wire back, routable again, and the route goes on, for up to
-# four rounds. Held nets then get their own wires back, unless the router
-# changed them.
+# Held nets then get their own wires back, unless the router changed them.
+# The router keeps its own copy of the design between calls in a session,
+# and a later call there would take the held copies as they were, so this
+# route is the session's only one.
 proc route_locally {free cells report} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu 10.0]
@@ -296,28 +267,9 @@ proc route_locally {free cells report} {
   }
   puts "ECO route: [dict size $free] free nets, $near nets beside the changed cells, [dict size $held] held"
 
-  for {set round 0} {$round < 4} {incr round} {
-    detailed_route -output_drc $report -droute_end_iter 8 -verbose 1
-    set file [open $report]
-    set markers [read $file]
-    close $file
-    set violations [regexp -all -line {^\s*violation type:} $markers]
-    set released 0
-    foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-      if {[dict exists $held $name]} {
-        set net [$block findNet $name]
-        odb::dbWire_destroy [$net getWire]
-        [lindex [dict get $held $name] 0] attach $net
-        dict unset held $name
-        incr released
-      }
-    }
-    puts "ECO route round $round: $violations violations, $released held nets released"
-    puts [string range $markers 0 2000]
-    if {$violations == 0 || $released == 0} {
-      break
-    }
-  }
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  set violations [drc_count $report]
+  puts "ECO route: $violations violations"
 
   set moved {}
   dict for {name kept} $held {
@@ -342,24 +294,10 @@ if {[llength $changed] > 0} {
   set violations [route_locally $eco_nets $changed $drc_report]
 }
 
-# ANTENNAS
-# Diodes and jumpers go on the nets that break the rule, and the block is
-# routed again without held nets. A local antenna round, with the nets
-# beside the diodes free and the rest held, left 347 of those nets without
-# wires, so the antenna rounds are not local.
 if {$violations > 0} {
-  puts "ECO route left $violations violations, routing the block"
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  error "the local ECO route left $violations violations"
 }
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  incr rounds
-}
-puts "ECO antenna rounds: $rounds"
 if {![design_is_routed -verbose]} {
-  write_db $::env(RESULTS)/9_eco_unrouted.odb
   error "nets are left unrouted"
 }
 
@@ -389,23 +327,4 @@ puts "ECO other nets changed: $other [lrange $other_names 0 9]"
 # RESULT
 report_design_area
 global_connect
-write_db $::env(RESULTS)/9_eco.odb
-
-# The database is written first, since extraction changes its wires.
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS)/9_eco.spef
-set file [open $::env(RESULTS)/9_eco.spef]
-set nominal [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef $::env(RESULTS)/9_eco_$corner.spef
-  set file [open $spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-  close $file
-  read_spef -corner $corner $spef
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(RESULTS)/9_eco_local.odb
