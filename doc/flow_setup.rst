@@ -246,6 +246,43 @@ in sign-off. Repair then works against the capacitance that sign-off
 times, and a stage's slack is sign-off's view of that stage. On the
 frozen RTL this cost 0.3% of area at the global route (run 08).
 
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` takes the routed database and its OpenRCX extraction,
+with the capacitance times 1.12 at the slow corner and 0.88 at the fast
+corner, and repairs only what misses there: slew and capacitance with
+``repair_design``, then setup and hold. A net that ``repair_design`` leaves
+over its slew or capacitance limit gets a ``buf_8`` beside its driver,
+and a net over the fanout of 8 keeps its seven nearest loads and hands the
+rest to a ``buf_4`` amid them. Every other cell is locked while the new and
+resized cells are legalized.
+
+The detailed router rewrites every routed wire that is not FIXED, and
+around a change it reroutes neighbours and clock trunks. In run 07 an ECO
+of 22 cells let it rework nets over the whole block. The stage therefore
+routes locally:
+
+- The ECO nets lose their wires. They are the nets of new and resized
+  cells and every net that gained or lost a pin.
+- Nets with a pin within 10 um of a changed cell stay free, so that the
+  router can move them aside for the new pins. Without them, shorts
+  between the new buffers' nets and held nets on Metal2 beside the clock
+  gates stayed for every iteration.
+- Every other routed net is held: its wire is copied with each path
+  FIXED, which the router neither moves nor rewrites, and the net gets its
+  own wire back after the route. A held net that a marker names after
+  eight iterations gets its wire back early and the route goes on, for up
+  to four rounds.
+- The stage reports the ECO nets, their wire before and after, and every
+  other net whose wire changed, by comparing each net's wire before and
+  after.
+
+Antenna repair is not local. It inserts diodes and jumpers and routes the
+block again with no net held, as the detailed-route stage does. A local
+antenna round, with the nets beside the diodes free, left 347 of those
+nets without wires.
+
 Correlation with OpenRCX
 ------------------------
 

@@ -98,3 +98,23 @@ Each run has its own record beside this file.
      - n/a
      - 2,232,723 with SRAMs
      - 08_corner_spread_trial.rst
+   * - 09 full picture
+     - 4a62bde, bench of 5fb5e16
+     - RTL simulation, 720x576 B picture and 45 x 3 low-delay picture
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 09_full_picture.rst
+   * - 10 closing route
+     - 4a62bde, flow of c1da7fa
+     - ECO, antenna rounds
+     - +0.047 (func and flow constraints, slow at 1.12, detailed route)
+     - 0
+     - +0.091
+     - 0
+     - 0 after the local ECO route
+     - 2,233,514 with SRAMs (detailed route)
+     - 10_closing_route.rst

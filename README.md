@@ -10,11 +10,13 @@ across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: **RTL frozen, routed to GDS, not signed off.** The layout figures below come from
-the route of the frozen RTL (runs/07: RTL of commit 4a62bde, flow of commit
-03e796e) and its sign-off run, which passed 24 checks and failed setup at
-the slow corner, slew and capacitance on a few pins and clock slew at
-typical. DRC of its GDS passes in a run of its own. Bench,
+Status: **RTL frozen, routed to GDS, not signed off.** The closing route
+of the frozen RTL (runs/10: RTL of commit 4a62bde, flow of commit c1da7fa)
+estimates with sign-off's capacitance spread and routes its ECO locally.
+Its sign-off run, without DRC, passes setup and hold in both modes at
+every corner and slew, capacitance and fanout; the rest of that run and
+its DRC run had not finished at this commit. Figures marked runs/07 come
+from the earlier route of the same RTL (flow of commit 03e796e). Bench,
 coverage and mutant figures come from the RTL and bench of this commit.
 
 ## RTL freeze
@@ -38,10 +40,9 @@ a report, a review or a failing test. The outline is fixed with it:
 | bench runs | 12 pass | 12 pass, with the reset cases of the second review | sign-off bench |
 | line and branch coverage | 90% | 97.95% and 95.49% | sign-off coverage |
 | mutants caught | 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants |
-| setup, func, slow corner, extracted | 0 ns | **-0.372 ns, 13 endpoints** | sign-off slack, runs/07 |
-| setup, shift, and func at typical and fast | 0 ns | met | sign-off slack, runs/07 |
-| hold, both modes, every corner | 0 ns | met, +0.115 ns at fast | sign-off slack, runs/07 |
-| slew, capacitance, fanout | Liberty and SDC limits | **3 slew and 3 capacitance pins at slow**; fanout met | sign-off electrical, runs/07 |
+| setup, both modes, every corner, extracted | 0 ns | met | sign-off slack, runs/10 |
+| hold, both modes, every corner | 0 ns | met | sign-off slack, runs/10 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/10 |
 | clock slew at typical | 150 ps | **159 ps on 10 clock pins** | sign-off clocks, runs/07 |
 | core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.105 / 0.492 ns at slow; 1.047 / 0.316 at fast | scripts/clock_report.py, runs/07 |
 | fs_clk insertion delay / skew | measured (R11) | 1.233 / 0.106 ns at slow | scripts/clock_report.py, runs/07 |
@@ -57,6 +58,8 @@ a report, a review or a failing test. The outline is fixed with it:
 | standard cells | about 31,000 (plan) | 56,054 logic cells, 79,589 placed cells | sign-off size and placement, runs/07 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/07 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
+| 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture`, runs/09 |
+| low-delay latency on 45-macroblock rows | 11,200 cycles | 5,293 | `make full-picture`, runs/09 |
 | hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | all written by `make views` from the runs/07 database, each Liberty in a session with its own corner only | build/views |
 
 ## Closed
@@ -75,21 +78,25 @@ a report, a review or a failing test. The outline is fixed with it:
 
 ## Open
 
-- Setup misses by 0.372 ns at the slow corner on the coarse array's SAD
-  compare and gate enables, and 3 slew and 3 capacitance pins break their
-  limits. Both appeared in the ECO: it changed 22 cells, and the detailed
-  router then rerouted nets over the whole block and made these longer
-  (runs/07). The flow's estimates also take the nominal capacitance, while
-  sign-off times the slow corner at 1.12 times it, so repair stops with no
-  margin for that spread; the next run gives the slow corner its own layer
-  RC (trial in runs/08: setup met at the global route for 0.3% more area).
-  A second ECO round on a copy of the database met setup in the flow's
-  view (+0.015 ns) but left three slew and two capacitance pins, and was
-  not signed off (runs/07).
-- Clock slew of 159 ps at typical on 10 coarse-array clock pins (limit
-  150 ps).
-- RC correlation: the layer target now holds on a run independent of its
-  basis, but 248 of the 1,000 worst endpoints still lie beyond 150 ps.
+- The sign-off run of the closing route (runs/10) had not finished at this
+  commit, and its DRC run is separate. Until they report, clock slew at
+  typical (159 ps on 10 pins in runs/07) and the endpoint correlation (248
+  of the 1,000 worst endpoints beyond 150 ps in runs/07) stand in
+  `signoff/pending` with their runs/07 figures.
+- The closing route's ECO reroutes only its own nets and those beside its
+  cells, but its antenna rounds route the whole block, as the detailed
+  route does (runs/10).
+- The clock tree of the closing route reads 0.694 ns of skew in the
+  placement estimate, against 0.330 ns in runs/07; the extracted figure
+  comes with its sign-off run.
+- The stage margins still rest on runs/07 and are dominated by its ECO.
+- The Liberty models keep only the latest clock-to-output, so hold at the
+  chip's registers behind the block's outputs is timed with the late
+  delay, and the checks of the reset and scan inputs stay nominal
+  (doc/integration.rst).
+- Around a row change single macroblock intervals reach 3,061 cycles in
+  the full-size picture, above the 2,800 of a mid-row interval; the
+  average over the picture is 2,320.9 (runs/09).
 - The block is 1.8 times the planned cell count (56,054 logic cells
   against about 31,000), so the die is 2,370 x 1,580 um rather than the
   planned 2,030 to 2,140 um wide core (runs/01). The locked cell limit
@@ -116,7 +123,12 @@ from `$PDK_ROOT/ihp-sg13g2`.
   content of its inputs changes. `make signoff` then runs the sign-off
   command and every own check, each with its failing case.
 - `make views` writes the hand-off views (GDS, LEF, Liberty at slow and
-  fast, netlist, SPEF, SDC by mode) into `build/views`.
+  fast, netlist, SPEF at slow and fast, SDC by mode) into `build/views`,
+  and `make check-views` holds them to the final database.
+- `make signoff SIGNOFF_ARGS=--record` records the sign-off figures in
+  `runs/signoff.csv`.
+- `make full-picture` runs one 720x576 B picture and a low-delay picture
+  of 45-macroblock rows through the RTL against the model, outside CI.
 - `make power-sources` writes the IR feed points where the chip's
   TopMetal2 straps cross the block's grid (doc/integration.rst).
 - `tests/unit/*/run.sh` run the unit benches; `python3 model/ieee1180.py`
