@@ -271,17 +271,18 @@ routes locally:
   gates stayed for every iteration.
 - Every other routed net is held: its wire is copied with each path
   FIXED, which the router neither moves nor rewrites, and the net gets its
-  own wire back after the route. A held net that a marker names after
-  eight iterations gets its wire back early and the route goes on, for up
-  to four rounds.
+  own wire back after the route. The router keeps its own copy of the
+  design between calls in one session, so this route is the session's
+  only one, and a violation left by it stops the stage.
 - The stage reports the ECO nets, their wire before and after, and every
   other net whose wire changed, by comparing each net's wire before and
   after.
 
-Antenna repair is not local. It inserts diodes and jumpers and routes the
-block again with no net held, as the detailed-route stage does. A local
-antenna round, with the nets beside the diodes free, left 347 of those
-nets without wires.
+Antenna repair is not local. ``flow/eco_antennas.tcl`` inserts diodes and
+jumpers and routes the block again with no net held, in a session of its
+own, as the detailed-route stage does. A local antenna round in the ECO's
+session left 359 nets without wires, 347 of them beside the new diodes
+(run 10).
 
 Correlation with OpenRCX
 ------------------------
@@ -295,7 +296,10 @@ fails on either of two targets:
   2% of the extracted total are shown but not judged.
 - the 1,000 worst setup endpoints after global routing, at the slow corner
   with the global-route estimate, must each lie within 150 ps of their
-  slack after OpenRCX extraction of the routed database.
+  slack after OpenRCX extraction of the routed database. Both sides take
+  sign-off's slow corner: the estimate through ``layer_rc_global_route_slow.tcl``
+  and the extraction with its capacitance times 1.12. Up to run 07 both
+  sides were nominal.
 
 The estimate of a layer is the routed length on that layer (centre lines
 between the wire's points, as the detailed router counts them) times the
@@ -471,12 +475,13 @@ table is below the one this run derives, or when a stage database is
 missing. The table is the script's own output (``stage_margins.csv`` in
 its work folder) from the basis run, copied here.
 
-The basis run is the route of the frozen RTL (run 07 of the run table),
-flow at commit 03e796e, with ``5_place``, ``6_cts``, ``7_grt``, ``8_route``
-and ``6_final`` of that build. It times 22,209 constrained setup endpoints,
-all shared by every stage.
+The basis run is the closing route of the frozen RTL (run 10 of the run
+table), flow at commit c1da7fa, with ``5_place``, ``6_cts``, ``7_grt``,
+``8_route`` and ``6_final`` of that build. Every stage is timed at the
+slow corner with sign-off's spread. It times 22,209 constrained setup
+endpoints at placement and 22,210 after the ECO.
 
-.. csv-table:: Stage margins, route of the frozen RTL
+.. csv-table:: Stage margins, closing route of the frozen RTL
    :file: stage_margins.csv
    :header-rows: 1
 
@@ -484,21 +489,24 @@ all shared by every stage.
 over the 1,000 worst endpoints of the final database. The margin is taken
 from the first.
 
-On this run 14 endpoints fail at the final database (worst -0.550 ns in
-the flow's view, -0.372 ns in sign-off's), so the rule is tested by real
-failures. With the margins of the first full route (4.12, 1.66, 0.57 and
-0.42 ns) it broke at three stages: 3 endpoints met the clock-tree margin,
-14 the global-route margin and 5 the detailed-route margin, and still
-failed. The margins above are large for two reasons. The ECO that follows
-the detailed route changed 22 cells, the router then reworked nets over
-the whole block, and the enables of the clock gates and the coarse array's
-compare came back longer. The final database is also timed with 1.12
-times the extracted capacitance, which no stage allows for. ``u_gate_refine.u_cell/GATE`` is 1.81 ns more
-optimistic at the detailed route than at the end, and
-``u_wqm.u_macro/A_ADDR[6]`` 2.71 ns at the clock tree. The previous
-figures came from a route without the ECO stage. A flow that keeps the ECO
-local should bring the detailed-route and global-route margins back near
-their earlier values, and the next routed run will show it.
+No endpoint fails at the final database of run 10, so the rule itself is
+not tested by a failure there. Against run 07 the margins fell at every
+stage (3.87, 2.76, 2.05 and 1.86 ns there), most at the clock tree and the
+global route, where the corner spread now enters the estimates. They are
+still large for two reasons:
+
+- The enables of the clock gates are the most optimistic endpoints from
+  the clock tree on (``u_gate_refine.u_cell_clone12/GATE``, 1.78 ns from
+  the detailed route to the end). The ECO moved aside the gated clock nets
+  of these clones among the nets beside its cells, and the global route
+  times the coarse array's gate enables about 0.7 ns better than
+  extraction.
+- At placement the largest optimism is an SRAM address
+  (``u_win0.u_macro/A_ADDR[0]``, 3.28 ns), where the hold buffers of the
+  later stages go in.
+
+The table has not yet been tested on a second run. The release run is to
+test it.
 
 Running the checks
 ------------------
@@ -530,18 +538,10 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On run 07 the layer target holds on every layer (Metal2 +3.3%, Metal3
-  -0.2%, Metal4 -4.2%, Metal5 -3.3%), on a route that the context shares
-  were not measured on. The endpoint target does not: 248 of the 1,000
-  worst endpoints lie beyond 150 ps (median +8 ps, from -971 to
-  +445 ps). 43 are below -150 ps, where the ECO's reroute lengthened nets
-  after the global route had been judged.
-- The margins rest on one run of one block, and are dominated by the
-  ECO's reroute.
+- On run 10 the layer target misses on Metal4 (Metal2 +3.2%, Metal3
+  -0.1%, Metal4 -5.2%, Metal5 -3.1%), and 298 of the 1,000 worst
+  endpoints lie beyond 150 ps (median +23 ps, from -709 to +893 ps), led
+  by the coarse array's clock-gate enables.
+- The margins rest on one run of one block and are led by clock-gate
+  enables; they have not been tested on a second run.
 - Hold, the fast corner and the shift mode are not part of either check.
-- The estimates take the nominal capacitance of the rules at every corner,
-  while sign-off times the slow corner at 1.12 times it and the fast one at
-  0.88 (the spread of the kit's other rule sets). Repair then stops with
-  no allowance for that spread, and run 07 missed setup by 0.372 ns at
-  the slow corner. The ECO already times the extracted database with the
-  spread; the estimates of the earlier stages do not yet.

@@ -161,19 +161,224 @@ the spread, reads +0.041 ns setup and +0.089 ns hold, and two drivers
 with more than 8 loads (``fanout29102/X`` with 12, ``wire23002/X`` with
 11), on nets that carry antenna diodes.
 
+Net names
+---------
+
+``insert_buffer`` in the ECO gave one new buffer and its output net the
+same name (``eco_electrical29103``), which one Verilog module can't hold.
+Sign-off's first run on this database stopped in gatesim, equiv, rtl,
+structure, crossings, power and IR on that line of the netlist. The final
+stage (``flow/final.tcl``) now renames every net that shares its name with
+an instance (one here), and the GDS was written again. KLayout's
+comparison of the two GDS files without properties finds the geometry
+identical; only the net-name properties differ. DRC ran on the GDS before
+the rename.
+
+A ``make final-image`` with the default thread count rebuilt the early
+stages with 4 threads while this run went on; they were rebuilt with 8
+threads and came out with the same figures (placement 2,036,029 um2 and
++0.061 ns, clock tree 2,190,887 um2, +0.002 and +0.082 ns). The global
+route, detailed route and ECO databases are those of the 8-thread build.
+
 Sign-off
 --------
 
-Sign-off runs on the final database and GDS of this build with every
-check but DRC in one run (``--only`` with the rest of the list, 8 cores),
-and DRC in a run of its own. The first results, before the run ended:
+Every check but DRC ran in one sign-off run on the final database and GDS
+(``--only`` with the rest of the list, 8 cores, 15 minutes)::
 
-- ``slack`` passes 42 of 43 items: setup and hold pass in both modes at
-  every corner. The one failing item is the stale pending row for the
-  setup miss of run 07.
-- ``electrical`` passes 19 of 21 items: slew, capacitance and fanout pass
-  at every corner (sign-off counts antenna diodes as capacitance, not as
-  fanout). The two failing items are the stale pending rows for the slew
-  and capacitance misses of run 07.
+  SIGNOFF PARTIAL me_transform (not signed off): 27 passed; open: clocks;
+  not applicable: frozen, rebuilt, levels, faults; not run: drc, record
 
-The three stale rows are removed from ``signoff/pending``.
+DRC runs in a run of its own (``--only drc``) and had not finished at the
+time of this record. The run was not recorded into ``runs/signoff.csv``,
+which still holds the figures of run 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 07
+     - this run
+   * - setup, func, slow (worst)
+     - -0.372 ns, 13 endpoints
+     - +0.162 ns
+   * - hold, worst corner
+     - +0.115 ns at fast
+     - +0.120 ns at fast
+   * - slew, capacitance, fanout
+     - 3 slew and 3 capacitance pins at slow
+     - met
+   * - clock slew at typical (limit 150 ps)
+     - 159.4 ps on 10 pins
+     - 160.4 ps on 3 pins
+   * - static IR drop
+     - 0.15%
+     - 0.12%
+   * - power (sign-off workload)
+     - 77.1 mW
+     - 77.3 mW
+   * - RTL, equivalence, gate-level simulation, crossings, LVS, antenna,
+       routing
+     - pass
+     - pass
+   * - DRC
+     - pass
+     - not yet reported
+
+Worst path of each mode and corner, from the sign-off timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack (ns)
+     - from
+     - to
+   * - func
+     - slow
+     - setup
+     - +0.162
+     - ``cmd_valid``
+     - ``quantiser_scale_code[3]``
+   * - func
+     - slow
+     - hold
+     - +0.403
+     - ``u_coarse_array.b_tag[3]``
+     - ``u_coarse_array.b_tag_data[3]``
+   * - func
+     - typical
+     - setup
+     - +2.008
+     - ``cmd_valid``
+     - ``quantiser_scale_code[3]``
+   * - func
+     - typical
+     - hold
+     - +0.231
+     - ``u_coarse_array.b_tag[3]``
+     - ``u_coarse_array.b_tag_data[3]``
+   * - func
+     - fast
+     - setup
+     - +2.849
+     - ``req_ready``
+     - ``u_fs_interface.u_request_fifo.u_read_gate.u_cell``
+   * - func
+     - fast
+     - hold
+     - +0.120
+     - ``u_dct.front_block[2]``
+     - ``u_pred.u_macro``
+   * - shift
+     - slow
+     - setup
+     - +3.809
+     - ``core_rst_n``
+     - ``u_dct.column_block[2]``
+   * - shift
+     - slow
+     - hold
+     - +0.404
+     - ``u_coarse_array.b_tag[3]``
+     - ``u_coarse_array.b_tag_data[3]``
+   * - shift
+     - typical
+     - setup
+     - +5.524
+     - ``core_rst_n``
+     - ``u_dct.column_block[2]``
+   * - shift
+     - typical
+     - hold
+     - +0.231
+     - ``u_coarse_array.b_tag[3]``
+     - ``u_coarse_array.b_tag_data[3]``
+   * - shift
+     - fast
+     - setup
+     - +6.512
+     - ``core_rst_n``
+     - ``pred_a_write_data[10]``
+   * - shift
+     - fast
+     - hold
+     - +0.120
+     - ``u_dct.front_block[2]``
+     - ``u_pred.u_macro``
+
+The clock-slew miss sits on one leaf net,
+``clknet_3_6__leaf_coarse_array_clk_clone3``: its ``sg13g2_buf_16`` stands
+at (519.8, 684.2) um and three of its five sinks near (645, 930) um, about
+250 um away, and a neighbouring leaf shows the same at the opposite ends.
+Why the buffers stand so far from their sinks is not yet found.
+
+Own checks
+----------
+
+Each ran by its own command on the final database of this build, the clock
+check on sign-off's extracted parasitics, and each failing case ran too
+and failed as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 07
+     - this run
+   * - core_clk insertion / skew, slow
+     - 2.105 / 0.492 ns
+     - 2.127 / 0.507 ns, pass
+   * - core_clk insertion / skew, fast
+     - 1.047 / 0.316 ns
+     - 0.990 / 0.265 ns, pass
+   * - fs_clk insertion / skew, slow
+     - 1.233 / 0.106 ns
+     - 1.248 / 0.111 ns
+   * - idle power against full load
+     - 13.2%
+     - 13.4% (10.63 against 79.23 mW, typical, global-route parasitics),
+       pass
+   * - gated flops
+     - 95.4%
+     - 95.4% (9,463 of 9,918), pass
+   * - cell lists
+     - pass
+     - pass
+   * - scan flush, 8 chains
+     - pass
+     - pass
+   * - four-state reset run
+     - pass
+     - pass
+   * - views (LEF, models at slow and fast)
+     - 
+     - pass, every figure within 20 ps
+   * - layer RC against OpenRCX
+     - +3.3, -0.2, -4.2, -3.3%
+     - +3.2, -0.1, **-5.2**, -3.1% (Metal2 to Metal5), fail on Metal4
+   * - 1,000 worst endpoints, global route against extracted, slow with
+       the spread
+     - 248 beyond 150 ps, median +8 ps
+     - **298 beyond**, median +23 ps, from -709 to +893 ps, fail
+   * - stage margins
+     - 3.87 / 2.76 / 2.05 / 1.86 ns
+     - derived 3.33 / 1.60 / 1.73 / 1.83 ns; no endpoint that met a
+       margin fails
+
+The endpoints furthest from extraction are the enables of the coarse
+array's clock gates (``u_coarse_array.u_gate_array.u_cell*/GATE``), about
+0.7 ns better at the global route than extracted. The largest stage
+optimism sits on the same kind of endpoint, the refine gate clones
+(``u_gate_refine.u_cell_clone12/GATE``, 1.78 ns from the detailed route
+to the end); the gated clock nets of these clones were among the nets the
+ECO moved aside, which may be the cause, not yet shown. At placement it is an
+SRAM address (``u_win0.u_macro/A_ADDR[0]``, 3.28 ns), where hold buffers
+go in after that stage. Holding clock nets in the ECO and timing the gate
+enables with their clock arrival in the estimates are the next fixes.
+
+The margin table in the flow set-up document is now this run's. It has
+not yet been tested on a second run.

@@ -11,13 +11,11 @@ across a hierarchy does not apply.
 ![routed layout](runs/routed.png)
 
 Status: **RTL frozen, routed to GDS, not signed off.** The closing route
-of the frozen RTL (runs/10: RTL of commit 4a62bde, flow of commit c1da7fa)
-estimates with sign-off's capacitance spread and routes its ECO locally.
-Its sign-off run, without DRC, passes setup and hold in both modes at
-every corner and slew, capacitance and fanout; the rest of that run and
-its DRC run had not finished at this commit. Figures marked runs/07 come
-from the earlier route of the same RTL (flow of commit 03e796e). Bench,
-coverage and mutant figures come from the RTL and bench of this commit.
+of the frozen RTL (runs/10: RTL of commit 4a62bde, flow of commit c1da7fa
+with the net rename of this commit's final stage) passes every sign-off
+check but clock slew at typical, with DRC still to report from a run of
+its own; two own targets (RC correlation) miss. Bench, coverage and
+mutant figures come from the RTL and bench of this commit.
 
 ## RTL freeze
 
@@ -33,63 +31,73 @@ a report, a review or a failing test. The outline is fixed with it:
 
 ## Targets against results
 
+Layout figures come from the closing route (runs/10: RTL of 4a62bde, flow
+of c1da7fa, sign-off run without DRC on its final database); DRC comes
+from runs/07, whose GDS differs in its routing.
+
 | target | limit | result | run |
 |---|---|---|---|
 | macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload` |
 | low-delay latency (`bench_mb_latency`) | 11,200 cycles | 5,130 | sign-off bench, `+test=lowdelay` |
+| 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture`, runs/09 |
+| low-delay latency on 45-macroblock rows | 11,200 cycles | 5,293 | `make full-picture`, runs/09 |
 | bench runs | 12 pass | 12 pass, with the reset cases of the second review | sign-off bench |
 | line and branch coverage | 90% | 97.95% and 95.49% | sign-off coverage |
 | mutants caught | 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants |
-| setup, both modes, every corner, extracted | 0 ns | met | sign-off slack, runs/10 |
-| hold, both modes, every corner | 0 ns | met | sign-off slack, runs/10 |
+| setup, both modes, every corner, extracted | 0 ns | met, +0.162 ns at slow (func) | sign-off slack, runs/10 |
+| hold, both modes, every corner | 0 ns | met, +0.120 ns at fast | sign-off slack, runs/10 |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/10 |
-| clock slew at typical | 150 ps | **159 ps on 10 clock pins** | sign-off clocks, runs/07 |
-| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.105 / 0.492 ns at slow; 1.047 / 0.316 at fast | scripts/clock_report.py, runs/07 |
-| fs_clk insertion delay / skew | measured (R11) | 1.233 / 0.106 ns at slow | scripts/clock_report.py, runs/07 |
-| static IR drop | 2.5% | 0.15%, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/07 |
-| idle power against full load | 15% | 13.2% (typical, global-route parasitics) | scripts/idle_power.sh, runs/07 database |
-| flops behind clock gates | 90% | 95.4% | scripts/check_gating.py, runs/07 |
-| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/07 |
-| layer RC against OpenRCX | 5% per layer | +3.3%, -0.2%, -4.2%, -3.3% (Metal2 to Metal5) | scripts/rc_correlation.py, runs/07 |
-| 1,000 worst endpoints, global route against extracted | 150 ps | **248 beyond**, median +8 ps | scripts/rc_correlation.py, runs/07 |
-| stage margins | written with basis | 3.87 / 2.76 / 2.05 / 1.86 ns, from runs/07 | doc/flow_setup.rst |
-| RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/07 |
-| DRC, LVS | clean | pass (kit's main and extra rules, 3 of 3; LVS 14 of 14) | sign-off drc and lvs, runs/07 |
-| standard cells | about 31,000 (plan) | 56,054 logic cells, 79,589 placed cells | sign-off size and placement, runs/07 |
-| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/07 |
+| clock slew at typical | 150 ps | **160.4 ps on 3 clock pins** | sign-off clocks, runs/10 |
+| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.127 / 0.507 ns at slow; 0.990 / 0.265 at fast | scripts/clock_report.py, runs/10 |
+| fs_clk insertion delay / skew | measured (R11) | 1.248 / 0.111 ns at slow | scripts/clock_report.py, runs/10 |
+| static IR drop | 2.5% | 0.12%, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/10 |
+| idle power against full load | 15% | 13.4% (typical, global-route parasitics) | scripts/idle_power.sh, runs/10 |
+| flops behind clock gates | 90% | 95.4% | scripts/check_gating.py, runs/10 |
+| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/10 |
+| layer RC against OpenRCX | 5% per layer | +3.2%, -0.1%, **-5.2%**, -3.1% (Metal2 to Metal5) | scripts/rc_correlation.py, runs/10 |
+| 1,000 worst endpoints, global route against extracted | 150 ps | **298 beyond**, median +23 ps | scripts/rc_correlation.py, runs/10 |
+| stage margins | written with basis | 3.33 / 1.60 / 1.73 / 1.83 ns, derived on runs/10, not yet tested on a second run | doc/flow_setup.rst |
+| RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/10 |
+| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/10 |
+| DRC | clean | pass on runs/07 (kit's main and extra rules, 3 of 3); runs/10 not yet reported | sign-off drc, runs/07 |
+| standard cells | about 31,000 (plan) | 56,054 logic cells, 79,931 placed cells | sign-off size and placement, runs/10 |
+| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/10 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
-| 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture`, runs/09 |
-| low-delay latency on 45-macroblock rows | 11,200 cycles | 5,293 | `make full-picture`, runs/09 |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF, SDC | all written by `make views` from the runs/07 database, each Liberty in a session with its own corner only | build/views |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | LEF, SPEF, SDC and Liberty written by the views rules from the runs/10 database (the GDS copy not made); `make check-views` passes, every model figure within 20 ps of flat timing | build/views |
 
 ## Closed
 
-- Sign-off on the route of the frozen RTL (runs/07): lock, design, bench,
-  coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, antenna, power, IR drop, DRC, LVS,
-  corners, parasitics, sdc, constrained, exceptions and goals pass; hold
-  and setup pass in shift and at the typical and fast corners.
+- Sign-off of the closing route (runs/10), every check but DRC: 27 checks
+  pass, among them setup and hold in both modes at every corner, slew,
+  capacitance and fanout, RTL against netlist, equivalence, gate-level
+  simulation, crossings, LVS, antenna, routing, power and IR drop.
 - Own targets met on that route: core_clk skew and insertion delay, idle
-  power, gated-flop share, cell lists, per-layer RC, stage margins (from
-  that run), scan flush through all 8 chains, the four-state reset check,
-  and the floorplan and scan check in CI.
+  power, gated-flop share, cell lists, scan flush through all 8 chains,
+  the four-state reset check, the views check, the stage margins (derived
+  on that run), and the floorplan and scan check in CI.
+- The ECO on the routed database reroutes only its own nets and those
+  beside its cells (runs/10); the flow estimates with sign-off's
+  capacitance spread at every stage.
 - The reset cases of both design reviews (R1 to R18) have bench runs that
   pass (doc/design_review.rst).
 
 ## Open
 
-- The sign-off run of the closing route (runs/10) had not finished at this
-  commit, and its DRC run is separate. Until they report, clock slew at
-  typical (159 ps on 10 pins in runs/07) and the endpoint correlation (248
-  of the 1,000 worst endpoints beyond 150 ps in runs/07) stand in
-  `signoff/pending` with their runs/07 figures.
-- The closing route's ECO reroutes only its own nets and those beside its
-  cells, but its antenna rounds route the whole block, as the detailed
-  route does (runs/10).
-- The clock tree of the closing route reads 0.694 ns of skew in the
-  placement estimate, against 0.330 ns in runs/07; the extracted figure
-  comes with its sign-off run.
-- The stage margins still rest on runs/07 and are dominated by its ECO.
+- DRC of the closing route's GDS runs in a sign-off run of its own and had
+  not reported at this commit, so this route is not signed off. The
+  sign-off run was not recorded into `runs/signoff.csv`, which still holds
+  the figures of runs/07.
+- Clock slew of 160.4 ps at typical on 3 coarse-array clock pins (limit
+  150 ps): their leaf buffer stands about 250 um from them, for a reason
+  not yet found (runs/10).
+- RC correlation: Metal4 is estimated 5.2% below OpenRCX, and 298 of the
+  1,000 worst endpoints lie beyond 150 ps, led by the coarse array's
+  clock-gate enables (runs/10).
+- The ECO's antenna rounds route the whole block, as the detailed route
+  does, and changed 884 nets in runs/10.
+- The stage margins are still dominated by clock-gate enables and by an
+  SRAM address that gets hold buffers after placement, and the table has
+  not been tested on a second run.
 - The Liberty models keep only the latest clock-to-output, so hold at the
   chip's registers behind the block's outputs is timed with the late
   delay, and the checks of the reset and scan inputs stay nominal
