@@ -312,9 +312,13 @@ Worst path of each mode and corner, from the sign-off timing reports
 
 The clock-slew miss sits on one leaf net,
 ``clknet_3_6__leaf_coarse_array_clk_clone3``: its ``sg13g2_buf_16`` stands
-at (519.8, 684.2) um and three of its five sinks near (645, 930) um, about
-250 um away, and a neighbouring leaf shows the same at the opposite ends.
-Why the buffers stand so far from their sinks is not yet found.
+at (519.8, 684.2) um, two of its five sinks near (637, 682) um and three
+near (645, 930) um. The clock-tree database already has it so, so neither
+legalization nor the ECO moved it. The sinks of one clock-gate clone may
+span 400 um (``flow/clock_gates.tcl``), and for this small gated tree the
+tree builder made leaves across 260 um in spite of the 100 um cluster
+limit. Clones of a smaller span, or leaves split after the tree, are the
+next fix.
 
 Own checks
 ----------

@@ -88,8 +88,8 @@ from runs/07, whose GDS differs in its routing.
   sign-off run was not recorded into `runs/signoff.csv`, which still holds
   the figures of runs/07.
 - Clock slew of 160.4 ps at typical on 3 coarse-array clock pins (limit
-  150 ps): their leaf buffer stands about 250 um from them, for a reason
-  not yet found (runs/10).
+  150 ps): the tree builder made a leaf of 260 um for one small gated tree
+  of the coarse array, whose gate clone spans up to 400 um (runs/10).
 - RC correlation: Metal4 is estimated 5.2% below OpenRCX, and 298 of the
   1,000 worst endpoints lie beyond 150 ps, led by the coarse array's
   clock-gate enables (runs/10).
