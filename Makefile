@@ -12,7 +12,9 @@ SDC_FILES = constraints/me_transform.sdc constraints/me_transform_flow.sdc \
 # TOOLS AND FOLDERS
 BUILD ?= build/$(DESIGN)
 SETUP ?= build/setup
-NUM_THREADS ?= 4
+# Every stage's hash takes the thread count, since results repeat only at a
+# fixed count, so a target run with another count rebuilds from floorplan.
+NUM_THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
