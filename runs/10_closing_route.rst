@@ -384,5 +384,14 @@ SRAM address (``u_win0.u_macro/A_ADDR[0]``, 3.28 ns), where hold buffers
 go in after that stage. Holding clock nets in the ECO and timing the gate
 enables with their clock arrival in the estimates are the next fixes.
 
+On ``u_coarse_array.u_gate_array.u_cell_clone2/GATE`` (global route
++0.750 ns, extracted +0.041 ns, both at slow with the spread) the clock
+paths agree within 40 ps a stage. The data path loses 0.63 ns, most of it
+on two stages: ``place19720/X`` (``sg13g2_buf_1``) takes 0.932 ns in the
+global-route estimate and 1.184 ns extracted, and the ``nand3_1`` behind it
+0.651 and 0.807 ns. The rest comes in 10 to 40 ps a stage along a chain of
+repair buffers. Weak drivers on long nets are where the estimate is
+furthest off, which fits the Metal4 figure above.
+
 The margin table in the flow set-up document is now this run's. It has
 not yet been tested on a second run.
