@@ -189,9 +189,15 @@ Every check but DRC ran in one sign-off run on the final database and GDS
   SIGNOFF PARTIAL me_transform (not signed off): 27 passed; open: clocks;
   not applicable: frozen, rebuilt, levels, faults; not run: drc, record
 
-DRC runs in a run of its own (``--only drc``) and had not finished at the
-time of this record. The run was not recorded into ``runs/signoff.csv``,
-which still holds the figures of run 07.
+DRC ran in a run of its own (``--only drc``, 6 cores) on the GDS before
+the net rename, whose geometry is the final GDS's::
+
+  PASS  drc          3 of 3 items passed, 3620 s
+  SIGNOFF PARTIAL me_transform (not signed off): 1 passed; not run: ...
+
+The SRAMs are black boxes there and density is not checked. The two runs
+together pass every check but clock slew at typical, which is on the
+pending list. The runs were not recorded into ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +227,9 @@ which still holds the figures of run 07.
        routing
      - pass
      - pass
-   * - DRC
+   * - DRC, main and extra rules
      - pass
-     - not yet reported
+     - pass, 3 of 3 items in 3,620 s
 
 Worst path of each mode and corner, from the sign-off timing reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``):

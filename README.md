@@ -12,10 +12,11 @@ across a hierarchy does not apply.
 
 Status: **RTL frozen, routed to GDS, not signed off.** The closing route
 of the frozen RTL (runs/10: RTL of commit 4a62bde, flow of commit c1da7fa
-with the net rename of this commit's final stage) passes every sign-off
-check but clock slew at typical, with DRC still to report from a run of
-its own; two own targets (RC correlation) miss. Bench, coverage and
-mutant figures come from the RTL and bench of this commit.
+with the net rename of the final stage) passes every sign-off check, DRC
+included, but clock slew at typical (160.4 ps on 3 pins against 150), in
+two sign-off runs: one of every check but DRC, and DRC on its own. The RC
+correlation target misses. Bench, coverage and mutant figures come from
+the RTL and bench of this commit.
 
 ## RTL freeze
 
@@ -32,8 +33,8 @@ a report, a review or a failing test. The outline is fixed with it:
 ## Targets against results
 
 Layout figures come from the closing route (runs/10: RTL of 4a62bde, flow
-of c1da7fa, sign-off run without DRC on its final database); DRC comes
-from runs/07, whose GDS differs in its routing.
+of c1da7fa), from a sign-off run of every check but DRC on its final
+database and a DRC run of its own on its GDS.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -59,7 +60,7 @@ from runs/07, whose GDS differs in its routing.
 | stage margins | written with basis | 3.33 / 1.60 / 1.73 / 1.83 ns, derived on runs/10, not yet tested on a second run | doc/flow_setup.rst |
 | RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/10 |
 | LVS | clean | pass, 14 of 14 | sign-off lvs, runs/10 |
-| DRC | clean | pass on runs/07 (kit's main and extra rules, 3 of 3); runs/10 not yet reported | sign-off drc, runs/07 |
+| DRC | clean | pass (kit's main and extra rules, 3 of 3), in a run of its own | sign-off drc, runs/10 |
 | standard cells | about 31,000 (plan) | 56,054 logic cells, 79,931 placed cells | sign-off size and placement, runs/10 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/10 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
@@ -67,8 +68,8 @@ from runs/07, whose GDS differs in its routing.
 
 ## Closed
 
-- Sign-off of the closing route (runs/10), every check but DRC: 27 checks
-  pass, among them setup and hold in both modes at every corner, slew,
+- Sign-off of the closing route (runs/10): 28 checks pass, DRC in a run
+  of its own, among them setup and hold in both modes at every corner, slew,
   capacitance and fanout, RTL against netlist, equivalence, gate-level
   simulation, crossings, LVS, antenna, routing, power and IR drop.
 - Own targets met on that route: core_clk skew and insertion delay, idle
@@ -83,10 +84,10 @@ from runs/07, whose GDS differs in its routing.
 
 ## Open
 
-- DRC of the closing route's GDS runs in a sign-off run of its own and had
-  not reported at this commit, so this route is not signed off. The
-  sign-off run was not recorded into `runs/signoff.csv`, which still holds
-  the figures of runs/07.
+- Clock slew at typical keeps the closing route from SIGNOFF PASS. Its
+  sign-off ran as two runs (DRC alone, the rest together), not one
+  `make signoff`, and was not recorded into `runs/signoff.csv`, which
+  still holds the figures of runs/07.
 - Clock slew of 160.4 ps at typical on 3 coarse-array clock pins (limit
   150 ps): the tree builder made a leaf of 260 um for one small gated tree
   of the coarse array, whose gate clone spans up to 400 um (runs/10).
