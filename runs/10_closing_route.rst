@@ -401,3 +401,17 @@ furthest off, which fits the Metal4 figure above.
 
 The margin table in the flow set-up document is now this run's. It has
 not yet been tested on a second run.
+
+One sign-off run
+----------------
+
+The whole list then ran again in one sign-off run on the final database
+and GDS (12 cores, 56 minutes, ``--record``)::
+
+  PASS  drc          3 of 3 items passed, 3329 s
+  SIGNOFF OPEN me_transform (not signed off): 28 passed; open: clocks;
+  not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. It ran by the command itself,
+not through ``make signoff``, because a ``make`` target would first have
+rebuilt the stages whose hash files the four-thread rebuild had touched.

@@ -110,11 +110,11 @@ Each run has its own record beside this file.
      - 09_full_picture.rst
    * - 10 closing route
      - 4a62bde, flow of c1da7fa
-     - ECO, antenna rounds
-     - +0.047 (func and flow constraints, slow at 1.12, detailed route)
+     - sign-off, OPEN (clock slew at typical)
+     - +0.162 (func, slow, extracted)
      - 0
-     - +0.091
+     - +0.120 (fast)
      - 0
-     - 0 after the local ECO route
-     - 2,233,514 with SRAMs (detailed route)
+     - 0
+     - 2,233,697 with SRAMs
      - 10_closing_route.rst

@@ -10,13 +10,14 @@ across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: **RTL frozen, routed to GDS, not signed off.** The closing route
-of the frozen RTL (runs/10: RTL of commit 4a62bde, flow of commit c1da7fa
-with the net rename of the final stage) passes every sign-off check, DRC
-included, but clock slew at typical (160.4 ps on 3 pins against 150), in
-two sign-off runs: one of every check but DRC, and DRC on its own. The RC
-correlation target misses. Bench, coverage and mutant figures come from
-the RTL and bench of this commit.
+Status: **RTL frozen, routed to GDS, not signed off.** One sign-off run
+on the closing route of the frozen RTL (runs/10: RTL of commit 4a62bde,
+flow of commit c1da7fa with the net rename of the final stage) ends
+SIGNOFF OPEN: 28 checks pass, DRC and LVS included, and clock slew at
+typical (160.4 ps on 3 pins against 150) stands on the pending list. The
+RC correlation target misses. Bench, coverage and mutant figures come from
+the RTL and bench of this commit; `runs/signoff.csv` holds that run's
+figures.
 
 ## RTL freeze
 
@@ -33,8 +34,7 @@ a report, a review or a failing test. The outline is fixed with it:
 ## Targets against results
 
 Layout figures come from the closing route (runs/10: RTL of 4a62bde, flow
-of c1da7fa), from a sign-off run of every check but DRC on its final
-database and a DRC run of its own on its GDS.
+of c1da7fa) and its one sign-off run.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -60,7 +60,7 @@ database and a DRC run of its own on its GDS.
 | stage margins | written with basis | 3.33 / 1.60 / 1.73 / 1.83 ns, derived on runs/10, not yet tested on a second run | doc/flow_setup.rst |
 | RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/10 |
 | LVS | clean | pass, 14 of 14 | sign-off lvs, runs/10 |
-| DRC | clean | pass (kit's main and extra rules, 3 of 3), in a run of its own | sign-off drc, runs/10 |
+| DRC | clean | pass (kit's main and extra rules, 3 of 3) | sign-off drc, runs/10 |
 | standard cells | about 31,000 (plan) | 56,054 logic cells, 79,931 placed cells | sign-off size and placement, runs/10 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/10 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh |
@@ -68,9 +68,9 @@ database and a DRC run of its own on its GDS.
 
 ## Closed
 
-- Sign-off of the closing route (runs/10): 28 checks pass, DRC in a run
-  of its own, among them setup and hold in both modes at every corner, slew,
-  capacitance and fanout, RTL against netlist, equivalence, gate-level
+- Sign-off of the closing route (runs/10), one run: 28 checks pass,
+  DRC included, among them setup and hold in both modes at every corner,
+  slew, capacitance and fanout, RTL against netlist, equivalence, gate-level
   simulation, crossings, LVS, antenna, routing, power and IR drop.
 - Own targets met on that route: core_clk skew and insertion delay, idle
   power, gated-flop share, cell lists, scan flush through all 8 chains,
@@ -85,9 +85,8 @@ database and a DRC run of its own on its GDS.
 ## Open
 
 - Clock slew at typical keeps the closing route from SIGNOFF PASS. Its
-  sign-off ran as two runs (DRC alone, the rest together), not one
-  `make signoff`, and was not recorded into `runs/signoff.csv`, which
-  still holds the figures of runs/07.
+  sign-off ran by the command itself, not through `make signoff`, and the
+  own checks by their own commands (runs/10).
 - Clock slew of 160.4 ps at typical on 3 coarse-array clock pins (limit
   150 ps): the tree builder made a leaf of 260 um for one small gated tree
   of the coarse array, whose gate clone spans up to 400 um (runs/10).
