@@ -12,7 +12,8 @@ frozen RTL (commit 4a62bde) from synthesis with four changes to the flow:
 - the floorplan takes the frozen outline as numbers;
 - leaf clusters of the clock tree span 100 um at most, against 200;
 - the ECO stage routes locally, holds every other net and buffers what
-  ``repair_design`` leaves (flow of commit c1da7fa).
+  ``repair_design`` leaves (flow of commit c1da7fa), with the final
+  stage's net rename of commit d5251f4 (see Net names).
 
 The build ran with 8 threads from an empty build folder.
 

@@ -109,7 +109,7 @@ Each run has its own record beside this file.
      - n/a
      - 09_full_picture.rst
    * - 10 closing route
-     - 4a62bde, flow of c1da7fa
+     - 4a62bde, flow of c1da7fa, final stage of d5251f4
      - sign-off, OPEN (clock slew at typical)
      - +0.162 (func, slow, extracted)
      - 0

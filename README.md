@@ -12,7 +12,8 @@ across a hierarchy does not apply.
 
 Status: **RTL frozen, routed to GDS, not signed off.** One sign-off run
 on the closing route of the frozen RTL (runs/10: RTL of commit 4a62bde,
-flow of commit c1da7fa with the net rename of the final stage) ends
+flow of commit c1da7fa, final stage of commit d5251f4, which renames a
+net that shared an instance's name) ends
 SIGNOFF OPEN: 28 checks pass, DRC and LVS included, and clock slew at
 typical (160.4 ps on 3 pins against 150) stands on the pending list. The
 RC correlation target misses. Bench, coverage and mutant figures come from
@@ -34,7 +35,7 @@ a report, a review or a failing test. The outline is fixed with it:
 ## Targets against results
 
 Layout figures come from the closing route (runs/10: RTL of 4a62bde, flow
-of c1da7fa) and its one sign-off run.
+of c1da7fa, final stage of d5251f4) and its one sign-off run.
 
 | target | limit | result | run |
 |---|---|---|---|
