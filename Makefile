@@ -283,9 +283,10 @@ OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check
 # The command runs first, so that the clock check reads its parasitics. Every
 # own check runs even when an earlier one fails, and make fails at the end.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 signoff: $(BUILD)/6_final.gds
-	-signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	-signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # IR FEED POINTS

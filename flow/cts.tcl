@@ -9,10 +9,8 @@ set_dont_use [split [string trim [read [open $::env(SETUP_DIR)/dont_use.txt]]] "
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8 on every output, clock buffers too,
 # so leaf clusters hold 8 sinks at most. Trunk repeaters every 300 um gave
-# 0.6 ns less insertion delay at the slow corner than every 100 um. Leaf
-# clusters up to 200 um across left coarse-array clock pins at 159 ps of
-# slew at the typical corner, against 150, so they span 100 um at most.
-# The SRAM clock pins stay sinks of the core_clk tree.
+# 0.6 ns less insertion delay at the slow corner than every 100 um. The
+# SRAM clock pins stay sinks of the core_clk tree.
 set clock_buffers [lsearch -all -inline [split [string trim [read [open $::env(SETUP_DIR)/clock_cells.txt]]] "\n"] sg13g2_buf_*]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
@@ -89,6 +87,77 @@ foreach driver [get_cells clkbuf_*] {
       -buffer_name clkbuf_split -net_name clknet_split
   }
 }
+
+# FAR LEAF LOADS
+# The leaves of a gated tree with few registers can reach 300 to 600 um
+# from their buffer, and at the end of such a wire a register clock pin
+# had 160 ps of slew at the typical corner, against 150. Registers and gates
+# more than 150 um from their leaf buffer are split into groups of at most
+# 8 within 100 um, and each group gets a buffer amid it. SRAM clock pins
+# stay on their leaf, so that the latest sinks of the tree keep their delay.
+proc split_far_loads {loads} {
+  set span [ord::microns_to_dbu 100]
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set x_span [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set y_span [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= 8 && max($x_span, $y_span) <= $span)} {
+    return [list $loads]
+  }
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  return [concat [split_far_loads [lrange $loads 0 [expr {$half - 1}]]] [split_far_loads [lrange $loads $half end]]]
+}
+
+set far_distance [ord::microns_to_dbu 150]
+set far_leaves {}
+foreach driver [get_cells -filter "ref_name=~sg13g2_buf_*"] {
+  set output [get_pins -of_objects $driver -filter "direction==output"]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq ""} {
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $output] getAvgXY] found driver_x driver_y
+  set far_loads {}
+  set leaf 1
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {![$master isBlock] && abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+      lappend far_loads [list $x $y $pin]
+    }
+  }
+  if {$leaf && [llength $far_loads] > 0} {
+    lappend far_leaves [list $net $far_loads]
+  }
+}
+
+set far_buffers 0
+foreach leaf $far_leaves {
+  lassign $leaf net far_loads
+  foreach group [split_far_loads $far_loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_far -net_name clknet_far
+    incr far_buffers
+  }
+}
+foreach buffer [get_cells -quiet clkbuf_far*] {
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]] setSigType CLOCK
+}
+puts "far leaf loads: [llength $far_leaves] leaves, $far_buffers buffers"
 detailed_placement
 
 # PROPAGATED CLOCKS

@@ -147,7 +147,7 @@ foreach net [violating_nets {-max_slew -max_capacitance} $::env(RESULTS)/9_eco_e
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_electrical -net_name eco_electrical
+    -buffer_name eco_electrical_buffer -net_name eco_electrical_net
   incr buffered
 }
 foreach net [violating_nets {-max_fanout} $::env(RESULTS)/9_eco_fanout.rpt] {
@@ -167,7 +167,7 @@ foreach net [violating_nets {-max_fanout} $::env(RESULTS)/9_eco_fanout.rpt] {
   set y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved]}]
   insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [lmap load $moved {lindex $load 3}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_fanout -net_name eco_fanout
+    -buffer_name eco_fanout_buffer -net_name eco_fanout_net
   incr buffered
 }
 puts "ECO nets buffered for slew, capacitance or fanout: $buffered"
