@@ -248,7 +248,12 @@ The tree is built in three steps (``flow/clock_gates.tcl``,
   leaf clusters of 8, the kit's fanout limit, and repeaters every 300 um.
 - After it, the root buffer of each gated tree moves beside its gate, the
   root of each clock moves beside its pin, and any clock buffer with more
-  than 8 loads is split.
+  than 8 loads is split. Registers and gates more than 150 um from their
+  leaf buffer get a buffer amid each group of them (at most 8 loads within
+  100 um), because the tree builder leaves some leaves of the small gated
+  trees 300 to 600 um long, and their far registers then see more than
+  150 ps of clock slew at the typical corner. SRAM clock pins stay on
+  their leaf.
 
 Cloning puts more of the tree ahead of the gates, so more of it toggles
 while the block is idle. The idle-power figure is taken on the final

@@ -135,7 +135,8 @@ from `$PDK_ROOT/ihp-sg13g2`.
   fast, netlist, SPEF at slow and fast, SDC by mode) into `build/views`,
   and `make check-views` holds them to the final database.
 - `make signoff SIGNOFF_ARGS=--record` records the sign-off figures in
-  `runs/signoff.csv`.
+  `runs/signoff.csv`; `SIGNOFF_JOBS` sets the command's job count
+  (default `NUM_THREADS`, 8).
 - `make full-picture` runs one 720x576 B picture and a low-delay picture
   of 45-macroblock rows through the RTL against the model, outside CI.
 - `make power-sources` writes the IR feed points where the chip's
