@@ -44,7 +44,7 @@ endef
 
 .PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
   check-floorplan check-floorplan-fails cts global_route route eco final gds final-image check-clock check-clock-fails \
-  views power-sources signoff full-picture clean FORCE
+  views power-sources signoff full-picture routed-context clean FORCE
 
 setup: $(SETUP)/check.txt
 synth: $(BUILD)/1_synth.v
@@ -264,6 +264,10 @@ check-rc-fails: $(BUILD)/6_final.odb $(BUILD)/7_grt.odb
 	! LAYER_RC=build/rc_scaled/layer_rc.tcl REPORT=build/rc_scaled/rc_correlation.rpt \
 	  $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/rc_correlation.py
 	grep -q '^FAIL Metal3' build/rc_scaled/rc_correlation.rpt
+
+# The routed context that make_layer_rc.py holds, measured on this build.
+routed-context: $(BUILD)/6_final.odb
+	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/routed_context.py
 
 check-margins: $(BUILD)/6_final.odb
 	$(STAGE_ENV) $(PYTHON) scripts/stage_margins.py

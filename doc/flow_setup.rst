@@ -127,7 +127,9 @@ SRAMs. A routed wire that crosses below or above counts over its width plus
 full plane and the fringe field reaches past a crossing wire's edges. With
 the drawn width alone the model is 5% below OpenRCX on the Metal4 wires of
 that route, compared shape by shape, and with 0.1 um every layer is within
-3%.
+3%. ``make routed-context`` measures the same shares on the final database
+of a build (``scripts/routed_context.py``); it reproduces the first route's
+TopMetal1 shares when only routed signal wires are widened.
 
 The drawn length matters because every routed segment is drawn half a wire
 width past its end points and OpenRCX extracts the whole shape, while the
@@ -505,8 +507,42 @@ still large for two reasons:
   (``u_win0.u_macro/A_ADDR[0]``, 3.28 ns), where the hold buffers of the
   later stages go in.
 
-The table has not yet been tested on a second run. The release run is to
-test it.
+The release build (run 11, flow of commit 0516712) tested the table and
+failed it at two stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin in the table (ns)
+     - margin run 11 needs (ns)
+     - largest optimism on run 11
+   * - placement
+     - 3.33
+     - 3.35
+     - ``u_win0.u_macro/A_ADDR[0]``, 3.294 ns
+   * - clock tree
+     - 1.60
+     - 1.92
+     - ``u_wqm.u_macro/A_ADDR[4]``, 1.867 ns
+   * - global route
+     - 1.73
+     - 0.68
+     - ``u_coarse_array.g_pe[7].u_pe.split_select``, 0.628 ns
+   * - detailed route
+     - 1.83
+     - 0.73
+     - ``u_gate_reconstruct.u_cell_clone3/GATE``, 0.670 ns
+
+No endpoint that met its margin failed at the final database of run 11.
+The two stages that miss lead with SRAM address pins, whose paths take
+hold buffers at the tree (685) and at the global route (2,450), so setup
+slack there before those stages says little about the end. The clock tree
+step grew because run 11 adds the far-leaf buffers, which the table's run
+did not have. From the global route on, the clock-gate enables no longer
+lead, and the margins of run 10 hold with more than 1 ns to spare. The
+table stays that of run 10 until a margin for the SRAM address pins that
+counts their hold buffers is derived and tested on another run.
 
 Running the checks
 ------------------
@@ -538,10 +574,18 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On run 10 the layer target misses on Metal4 (Metal2 +3.2%, Metal3
-  -0.1%, Metal4 -5.2%, Metal5 -3.1%), and 298 of the 1,000 worst
-  endpoints lie beyond 150 ps (median +23 ps, from -709 to +893 ps), led
-  by the coarse array's clock-gate enables.
-- The margins rest on one run of one block and are led by clock-gate
-  enables; they have not been tested on a second run.
+- On the release build (run 11) the layer target passes (Metal2 +3.3%,
+  Metal3 -0.2%, Metal4 -4.9%, Metal5 -1.7%) with the shares of the first
+  full route. Shares measured again on run 10 (``scripts/routed_context.py``)
+  held run 10 within 5%, but a trial build with them read Metal4 -5.4% and
+  Metal5 -4.7% (run 12), so Metal4, with few wires whose neighbours depend
+  on the route, sits at the edge of the target either way.
+- 317 of the 1,000 worst endpoints lie beyond 150 ps on run 11 (median
+  -5 ps, from -439 to +485 ps). On run 10 each net's OpenRCX total, put in
+  place of its global-route estimate, brought all 1,000 within 150 ps,
+  while its routed length on each layer times the layer values left 255
+  beyond. The rest is coupling of single nets (0.8 to 1.3 times the layer
+  estimate) on chains of ``_1`` drivers, which no layer value carries.
+- The stage-margin table of run 10 fails run 11 at placement and clock
+  tree (above).
 - Hold, the fast corner and the shift mode are not part of either check.

@@ -118,3 +118,24 @@ Each run has its own record beside this file.
      - 0
      - 2,233,697 with SRAMs
      - 10_closing_route.rst
+   * - 11 release build
+     - 0516712, sign-off at 6cb1b3b
+     - sign-off, PASS; own checks miss core_clk skew, endpoint
+       correlation and stage margins
+     - +0.249 (func, slow, extracted)
+     - 0
+     - +0.122 (fast)
+     - 0
+     - 0
+     - 2,236,205 with SRAMs
+     - 11_release_build.rst
+   * - 12 layer RC trial
+     - 1d5f16f on branch layer-rc-run10 (not merged)
+     - final database, 4 threads
+     - +0.029 (flow, extracted)
+     - 0
+     - +0.094 (flow)
+     - 0
+     - 0
+     - 2,235,771 with SRAMs
+     - 12_layer_rc_trial.rst
