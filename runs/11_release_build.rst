@@ -320,7 +320,12 @@ in run 10 (1.625 ns). The far-leaf buffers go in after the tree is
 balanced, so their delay, about 0.1 ns at the slow corner, adds to the
 branches they sit on. Inserting them where the tree builder can balance
 them, or leaving out the branches that are already the latest, is the next
-fix; it was not tried in this session.
+fix; it was not tried in this session. In the placement estimate of the
+tree stage the far-leaf buffers took core_clk skew at slow from 0.694 ns
+(run 10) to 0.726 ns. One probe of the placement and tree stages alone,
+with gate clones split to 400 um whatever their load count (165 clones
+against 120, 72 far-leaf buffers against 99), read 0.768 ns there, so
+smaller clones are not the fix either.
 
 The stage-margin check, with the table derived on run 10::
 
