@@ -93,8 +93,11 @@ foreach driver [get_cells clkbuf_*] {
 # from their buffer, and at the end of such a wire a register clock pin
 # had 160 ps of slew at the typical corner, against 150. Registers and gates
 # more than 150 um from their leaf buffer are split into groups of at most
-# 8 within 100 um, and each group gets a buffer amid it. SRAM clock pins
-# stay on their leaf, so that the latest sinks of the tree keep their delay.
+# 8 within 100 um, and each group gets a copy of its leaf buffer amid it,
+# fed from the leaf's own input. A buffer in series after the leaf added
+# about 0.1 ns to branches the tree builder had already balanced, and made
+# a far register the latest sink of core_clk. SRAM clock pins stay on their
+# leaf, so that the latest sinks of the tree keep their delay.
 proc split_far_loads {loads} {
   set span [ord::microns_to_dbu 100]
   set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
@@ -142,22 +145,39 @@ foreach driver [get_cells -filter "ref_name=~sg13g2_buf_*"] {
   }
 }
 
-set far_buffers 0
+set block [ord::get_db_block]
+set far_copies 0
 foreach leaf $far_leaves {
   lassign $leaf net far_loads
+  set leaf_buffer [[sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]] getInst]
+  set leaf_input [[$leaf_buffer findITerm A] getNet]
+  set feed [$leaf_input getFirstOutput]
+
+  # A leaf fed straight by a clock gate would hand the gate, which the kit
+  # has in one weak size, a second long wire.
+  if {$feed eq "NULL" || ![string match sg13g2_buf_* [[[$feed getInst] getMaster] getName]]} {
+    error "far leaf [$leaf_buffer getName] is not fed by a buffer"
+  }
   foreach group [split_far_loads $far_loads] {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lmap load $group {lindex $load 2}] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clkbuf_far -net_name clknet_far
-    incr far_buffers
+
+    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_far_$far_copies]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clknet_far_$far_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $leaf_input
+    [$copy findITerm X] connect $copy_net
+    foreach load $group {
+      set pin [sta::sta_to_db_pin [lindex $load 2]]
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    incr far_copies
   }
 }
-foreach buffer [get_cells -quiet clkbuf_far*] {
-  [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]] setSigType CLOCK
-}
-puts "far leaf loads: [llength $far_leaves] leaves, $far_buffers buffers"
+puts "far leaf loads: [llength $far_leaves] leaves, $far_copies leaf copies"
 detailed_placement
 
 # PROPAGATED CLOCKS
