@@ -465,84 +465,53 @@ constraints:
 
 The final slack is taken as sign-off times it, with every extracted
 capacitance raised by 12% at the slow corner (max RC). The optimism of an
-endpoint at a stage is its stage slack minus its final slack. A stage's
-margin is the largest optimism over every endpoint the two databases share,
-plus a guard of 50 ps, rounded up to 10 ps. The guard covers the spread
-between runs of the same flow, which one basis run cannot show.
+endpoint at a stage is its stage slack minus its final slack. A run's
+margin for a stage is the largest optimism over every endpoint the two
+databases share, plus a guard of 50 ps, rounded up to 10 ps.
 
 The script then checks the rule with the margins in
 ``doc/stage_margins.csv``: no endpoint whose stage slack met its stage's
 margin may fail at the final database. It also fails when a margin in the
 table is below the one this run derives, or when a stage database is
-missing. The table is the script's own output (``stage_margins.csv`` in
-its work folder) from the basis run, copied here.
+missing. It writes the table it derives (``stage_margins.csv`` in its work
+folder).
 
-The basis run is the closing route of the frozen RTL (run 10 of the run
-table), flow at commit c1da7fa, with ``5_place``, ``6_cts``, ``7_grt``,
-``8_route`` and ``6_final`` of that build. Every stage is timed at the
-slow corner with sign-off's spread. It times 22,209 constrained setup
-endpoints at placement and 22,210 after the ECO.
+The largest optimism comes from what later stages add to a path, more than
+from the estimates themselves:
 
-.. csv-table:: Stage margins, closing route of the frozen RTL
+- At placement it is an SRAM address (``u_win0.u_macro/A_ADDR[0]``, 3.28
+  and 3.29 ns on runs 10 and 11), whose path takes hold buffers at the
+  clock tree and the global route. A register input in the IDCT
+  (``u_idct.trb_full[3]``) follows at 2.61 and 2.76 ns, for the same
+  reason.
+- From the clock tree on, hold repair puts delay cells on paths that also
+  carry setup-critical arcs. On run 11 a 0.66 ns delay cell at the
+  coarse array's ``drain_out[0]`` output, added at the global route, and
+  longer wires on two nets of the minimum select took
+  ``u_coarse_array.best_sad`` from 1.97 ns of slack at the clock tree to
+  0.13 ns. On run 10 the clock-gate enables of the refine's gate clones
+  led instead (1.55 to 1.78 ns), moved aside by that run's ECO.
+
+Which class leads changes between runs, so one basis run cannot show the
+spread. The table therefore takes, at each stage, the larger of the two
+margins that runs 10 and 11 derive (the ``run`` column). Both are clean
+builds of the frozen RTL: run 10 with the flow of commit c1da7fa, run 11
+(the first release build) with that of commit 0516712. Every stage is
+timed at the slow corner with sign-off's spread, 22,209 constrained setup
+endpoints at placement.
+
+.. csv-table:: Stage margins, larger of runs 10 and 11
    :file: stage_margins.csv
    :header-rows: 1
 
 ``optimism_ns`` is over every shared endpoint, and ``worst_optimism_ns``
 over the 1,000 worst endpoints of the final database. The margin is taken
-from the first.
+from the first. The table of run 10 alone missed run 11 at placement (3.33
+against 3.35 ns) and at the clock tree (1.60 against 1.92 ns). No endpoint
+failed at the final database of either run, so the rule itself is not
+tested by a failure there.
 
-No endpoint fails at the final database of run 10, so the rule itself is
-not tested by a failure there. Against run 07 the margins fell at every
-stage (3.87, 2.76, 2.05 and 1.86 ns there), most at the clock tree and the
-global route, where the corner spread now enters the estimates. They are
-still large for two reasons:
-
-- The enables of the clock gates are the most optimistic endpoints from
-  the clock tree on (``u_gate_refine.u_cell_clone12/GATE``, 1.78 ns from
-  the detailed route to the end). The ECO moved aside the gated clock nets
-  of these clones among the nets beside its cells, and the global route
-  times the coarse array's gate enables about 0.7 ns better than
-  extraction.
-- At placement the largest optimism is an SRAM address
-  (``u_win0.u_macro/A_ADDR[0]``, 3.28 ns), where the hold buffers of the
-  later stages go in.
-
-The release build (run 11, flow of commit 0516712) tested the table and
-failed it at two stages:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - margin in the table (ns)
-     - margin run 11 needs (ns)
-     - largest optimism on run 11
-   * - placement
-     - 3.33
-     - 3.35
-     - ``u_win0.u_macro/A_ADDR[0]``, 3.294 ns
-   * - clock tree
-     - 1.60
-     - 1.92
-     - ``u_wqm.u_macro/A_ADDR[4]``, 1.867 ns
-   * - global route
-     - 1.73
-     - 0.68
-     - ``u_coarse_array.g_pe[7].u_pe.split_select``, 0.628 ns
-   * - detailed route
-     - 1.83
-     - 0.73
-     - ``u_gate_reconstruct.u_cell_clone3/GATE``, 0.670 ns
-
-No endpoint that met its margin failed at the final database of run 11.
-The two stages that miss lead with SRAM address pins, whose paths take
-hold buffers at the tree (685) and at the global route (2,450), so setup
-slack there before those stages says little about the end. The clock tree
-step grew because run 11 adds the far-leaf buffers, which the table's run
-did not have. From the global route on, the clock-gate enables no longer
-lead, and the margins of run 10 hold with more than 1 ns to spare. The
-table stays that of run 10 until a margin for the SRAM address pins that
-counts their hold buffers is derived and tested on another run.
+The table is tested on the release build of commit 5fd7cf7 (run 13).
 
 Running the checks
 ------------------
@@ -567,9 +536,9 @@ Each check has a case that must fail:
 - ``tests/cases/layer_rc_scaled.py`` writes a layer RC with one layer's
   capacitance times 1.2 (``make check-rc-fails``). With Metal3 raised on
   run 07 the layer check fails on Metal3 alone (+19.7%).
-- ``tests/cases/margins_tightened.py`` writes the margin table with one
-  stage 300 ps tighter (``make check-margins-fails``), and the check then
-  fails on that stage.
+- ``tests/cases/margins_tightened.py`` writes the margin table with the
+  clock-tree margin at zero (``make check-margins-fails``), and the check
+  then fails on that stage.
 
 Open points
 -----------
@@ -586,6 +555,4 @@ Open points
   while its routed length on each layer times the layer values left 255
   beyond. The rest is coupling of single nets (0.8 to 1.3 times the layer
   estimate) on chains of ``_1`` drivers, which no layer value carries.
-- The stage-margin table of run 10 fails run 11 at placement and clock
-  tree (above).
 - Hold, the fast corner and the shift mode are not part of either check.

@@ -249,11 +249,13 @@ The tree is built in three steps (``flow/clock_gates.tcl``,
 - After it, the root buffer of each gated tree moves beside its gate, the
   root of each clock moves beside its pin, and any clock buffer with more
   than 8 loads is split. Registers and gates more than 150 um from their
-  leaf buffer get a buffer amid each group of them (at most 8 loads within
-  100 um), because the tree builder leaves some leaves of the small gated
-  trees 300 to 600 um long, and their far registers then see more than
-  150 ps of clock slew at the typical corner. SRAM clock pins stay on
-  their leaf.
+  leaf buffer are split into groups of at most 8 loads within 100 um, and
+  each group gets a copy of the leaf buffer amid it, fed from the leaf's
+  input. The tree builder leaves some leaves of the small gated trees 300
+  to 600 um long, and their far registers then see more than 150 ps of
+  clock slew at the typical corner. A copy keeps the depth of the branch,
+  where a buffer in series after the leaf made a far register the latest
+  sink of core_clk (run 11). SRAM clock pins stay on their leaf.
 
 Cloning puts more of the tree ahead of the gates, so more of it toggles
 while the block is idle. The idle-power figure is taken on the final

@@ -178,6 +178,49 @@ foreach leaf $far_leaves {
   }
 }
 puts "far leaf loads: [llength $far_leaves] leaves, $far_copies leaf copies"
+
+# FEED FANOUT
+# A feed that took copies can pass the kit's fanout of 8. Its loads are then
+# shared, from one end of their spread to the other, with copies of its
+# driver beside it, fed from the driver's input, so every sink keeps its
+# number of stages.
+set feed_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set driver_input [[$driver findITerm A] getNet]
+  set shares [expr {([llength $loads] + 7) / 8}]
+  if {[llength [$driver_input getITerms]] + $shares - 2 > 8} {
+    error "[$driver getName] has [llength $loads] loads, and its own feed has no room for a copy"
+  }
+  set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+  set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lmap entry [lsort -integer -index 0 [lmap load $loads {list [lindex [$load getAvgXY] $axis] $load}]] {lindex $entry 1}]
+  set size [expr {([llength $loads] + $shares - 1) / $shares}]
+  lassign [$driver getLocation] x y
+  for {set first $size} {$first < [llength $loads]} {incr first $size} {
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_feed_$feed_copies]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clknet_feed_$feed_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $driver_input
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr feed_copies
+  }
+}
+puts "feed fanout: $feed_copies driver copies"
 detailed_placement
 
 # PROPAGATED CLOCKS
