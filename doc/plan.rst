@@ -255,7 +255,9 @@ The tree is built in three steps (``flow/clock_gates.tcl``,
   to 600 um long, and their far registers then see more than 150 ps of
   clock slew at the typical corner. A copy keeps the depth of the branch,
   where a buffer in series after the leaf made a far register the latest
-  sink of core_clk (run 11). SRAM clock pins stay on their leaf.
+  sink of core_clk (run 11). SRAM clock pins stay on their leaf. A feed
+  that then has more than 8 loads shares them with copies of its own
+  driver, placed beside it, so the depth of every branch still holds.
 
 Cloning puts more of the tree ahead of the gates, so more of it toggles
 while the block is idle. The idle-power figure is taken on the final

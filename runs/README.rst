@@ -139,3 +139,13 @@ Each run has its own record beside this file.
      - 0
      - 2,235,771 with SRAMs
      - 12_layer_rc_trial.rst
+   * - 13 leaf-copy build
+     - 5fd7cf7
+     - detailed route, stopped in the ECO (21 clock nets over fanout 8)
+     - +0.214 (flow, global route)
+     - 0
+     - +0.143 (flow, global route)
+     - not recorded
+     - 0 after the route
+     - 2,239,268 with SRAMs, after the route
+     - 13_leaf_copy_build.rst
