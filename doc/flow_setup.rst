@@ -511,7 +511,36 @@ against 3.35 ns) and at the clock tree (1.60 against 1.92 ns). No endpoint
 failed at the final database of either run, so the rule itself is not
 tested by a failure there.
 
-The table is tested on the release build of commit 5fd7cf7 (run 13).
+The table was tested on the release build of commit 6185753 (run 14),
+whose clock tree differs from both basis runs, and held at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin in the table (ns)
+     - margin run 14 needs (ns)
+     - largest optimism on run 14
+   * - placement
+     - 3.35
+     - 3.33
+     - ``u_win0.u_macro/A_ADDR[0]``, 3.274 ns
+   * - clock tree
+     - 1.92
+     - 1.86
+     - ``u_coarse_array.best_sad[4]``, 1.807 ns
+   * - global route
+     - 1.73
+     - 1.48
+     - ``u_gate_reconstruct.u_cell/GATE``, 1.425 ns
+   * - detailed route
+     - 1.83
+     - 1.45
+     - ``u_gate_reconstruct.u_cell/GATE``, 1.390 ns
+
+No endpoint that met its margin failed at the final database of run 14.
+The placement margin holds by 20 ps only, since the three runs share the
+placement and the same SRAM address leads in each.
 
 Running the checks
 ------------------
@@ -543,16 +572,23 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On the release build (run 11) the layer target passes (Metal2 +3.3%,
-  Metal3 -0.2%, Metal4 -4.9%, Metal5 -1.7%) with the shares of the first
-  full route. Shares measured again on run 10 (``scripts/routed_context.py``)
-  held run 10 within 5%, but a trial build with them read Metal4 -5.4% and
+- On the release build (run 14) the layer target passes (Metal2 +3.3%,
+  Metal3 -0.1%, Metal4 -4.7%, Metal5 -1.9%), as on run 11 (Metal4 -4.9%).
+  Shares measured again on run 10 (``scripts/routed_context.py``) held
+  run 10 within 5%, but a trial build with them read Metal4 -5.4% and
   Metal5 -4.7% (run 12), so Metal4, with few wires whose neighbours depend
   on the route, sits at the edge of the target either way.
-- 317 of the 1,000 worst endpoints lie beyond 150 ps on run 11 (median
-  -5 ps, from -439 to +485 ps). On run 10 each net's OpenRCX total, put in
-  place of its global-route estimate, brought all 1,000 within 150 ps,
-  while its routed length on each layer times the layer values left 255
-  beyond. The rest is coupling of single nets (0.8 to 1.3 times the layer
-  estimate) on chains of ``_1`` drivers, which no layer value carries.
+- 413 of the 1,000 worst endpoints lie beyond 150 ps on run 14 (median
+  +35 ps, from -786 to +385 ps), and 317 on run 11. On run 14 the largest
+  gaps are clock-gate enables of the window-fill and coarse-array gate
+  clones, about 0.8 ns, and they are the same against the detailed route
+  before the ECO (412 beyond). On the worst of them two nets of ``_1``
+  drivers, a register output with 8 loads and the inverter after it, read
+  0.186 and 0.175 pF at the global route and 0.250 and 0.223 pF
+  extracted, which accounts for about 0.64 ns. On run 10 each net's
+  OpenRCX total, put in place of its global-route estimate, brought all
+  1,000 within 150 ps, while its routed length on each layer times the
+  layer values left 255 beyond. The rest is coupling of single nets (0.8
+  to 1.3 times the layer estimate) on chains of ``_1`` drivers, which no
+  layer value carries.
 - Hold, the fast corner and the shift mode are not part of either check.

@@ -149,3 +149,13 @@ Each run has its own record beside this file.
      - 0 after the route
      - 2,239,268 with SRAMs, after the route
      - 13_leaf_copy_build.rst
+   * - 14 second release build
+     - 6185753, sign-off at 78ee51e
+     - sign-off, PASS; own checks miss only the endpoint correlation
+     - +0.246 (func, slow, extracted)
+     - 0
+     - +0.132 (fast)
+     - 0
+     - 0
+     - 2,238,785 with SRAMs
+     - 14_release_build.rst

@@ -10,15 +10,15 @@ across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: **release 1.0, not signed off.** The release build (runs/11, a
-clean build of commit 0516712, sign-off and views at commit 6cb1b3b)
-ends **SIGNOFF PASS**: 29 checks pass, DRC and LVS included. Three of the
-project's own checks miss, so the design is not signed off: core_clk skew
-at the slow corner (0.603 ns against 0.6), the endpoint correlation after
-global route (317 of 1,000 beyond 150 ps) and the stage-margin table,
-which was derived on runs/10 and does not hold on the release build.
-`runs/signoff.csv` holds the release build's sign-off figures. Bench,
-coverage and mutant figures come from the RTL and bench of that commit.
+Status: **release 1.0, not signed off.** The release build (runs/14, a
+clean build of commit 6185753, sign-off and views at commit 78ee51e, which
+changes only the pending list and documents) ends **SIGNOFF PASS**: 29
+checks pass, DRC and LVS included. Every own check passes except one
+target that stays open after three attempts: the endpoint correlation
+after global route (413 of 1,000 beyond 150 ps). The design is therefore
+not signed off. `runs/signoff.csv` holds the release build's sign-off
+figures. Bench, coverage and mutant figures come from the RTL and bench of
+that commit.
 
 ## RTL freeze
 
@@ -34,52 +34,52 @@ a report, a review or a failing test. The outline is fixed with it:
 
 ## Targets against results
 
-Layout figures come from the release build (runs/11: commit 0516712 built
-from an empty folder, `make signoff` and `make views` at 6cb1b3b, which
-changes only the pending list and documents) and its sign-off run.
+Layout figures come from the release build (runs/14: commit 6185753 built
+from an empty folder, `make signoff` and `make views` at 78ee51e) and its
+sign-off run.
 
 | target | limit | result | run |
 |---|---|---|---|
-| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/11 |
-| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 5,130 | sign-off bench, `+test=lowdelay`, runs/11 |
+| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/14 |
+| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 5,130 | sign-off bench, `+test=lowdelay`, runs/14 |
 | 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture`, runs/09 |
 | low-delay latency on 45-macroblock rows | 11,200 cycles | 5,293 | `make full-picture`, runs/09 |
-| bench runs | 12 pass | 12 pass, with the reset cases of the second review | sign-off bench, runs/11 |
-| line and branch coverage | 90% | 97.95% and 95.49% | sign-off coverage, runs/11 |
-| mutants caught | 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants, runs/11 |
-| setup, both modes, every corner, extracted | 0 ns | met, +0.249 ns at slow (func) | sign-off slack, runs/11 |
-| hold, both modes, every corner | 0 ns | met, +0.122 ns at fast | sign-off slack, runs/11 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/11 |
-| clock slew at typical | 150 ps | 146.3 ps, no pin over | sign-off clocks, runs/11 |
-| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.227 / **0.603** ns at slow; 1.041 / 0.316 at fast | scripts/clock_report.py, runs/11 |
-| fs_clk insertion delay / skew | measured (R11) | 1.253 / 0.117 ns at slow | scripts/clock_report.py, runs/11 |
-| static IR drop | 2.5% | 0.12%, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/11 |
-| idle power against full load | 15% | 13.5% (typical, global-route parasitics) | scripts/idle_power.sh, runs/11 |
-| flops behind clock gates | 90% | 95.4% | scripts/check_gating.py, runs/11 |
-| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/11 |
-| layer RC against OpenRCX | 5% per layer | +3.3%, -0.2%, -4.9%, -1.7% (Metal2 to Metal5) | scripts/rc_correlation.py, runs/11 |
-| 1,000 worst endpoints, global route against extracted | 150 ps | **317 beyond**, median -5 ps | scripts/rc_correlation.py, runs/11 |
-| stage margins | written with basis, and no endpoint that met its margin fails | **table of runs/10 below the release build's optimism at placement (3.35 against 3.33 ns) and clock tree (1.92 against 1.60 ns)**; no endpoint that met a margin fails | scripts/stage_margins.py, runs/11 |
-| RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/11 |
-| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/11 |
-| DRC | clean | pass (kit's main and extra rules, 3 of 3, 3,875 s) | sign-off drc, runs/11 |
-| standard cells | about 31,000 (plan) | 56,054 logic cells, 80,039 placed cells | sign-off size and placement, runs/11 |
-| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/11 |
-| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/11 |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes, every model figure within 3 ps of flat timing (tolerance 20 ps) | build/views, runs/11 |
+| bench runs | 12 pass | 12 pass, with the reset cases of the second review | sign-off bench, runs/14 |
+| line and branch coverage | 90% | 97.95% and 95.49% | sign-off coverage, runs/14 |
+| mutants caught | 85% and 70% | 28 of 30, 19 of 20 | sign-off mutants, runs/14 |
+| setup, both modes, every corner, extracted | 0 ns | met, +0.246 ns at slow (func) | sign-off slack, runs/14 |
+| hold, both modes, every corner | 0 ns | met, +0.132 ns at fast | sign-off slack, runs/14 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/14 |
+| clock slew at typical | 150 ps | 122.0 ps | sign-off clocks, runs/14 |
+| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns | 2.214 / 0.582 ns at slow; 1.045 / 0.307 at fast | scripts/clock_report.py, runs/14 |
+| fs_clk insertion delay / skew | measured (R11) | 1.256 / 0.126 ns at slow | scripts/clock_report.py, runs/14 |
+| static IR drop | 2.5% | 0.11%, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/14 |
+| idle power against full load | 15% | 13.5% (10.89 against 80.81 mW, typical, global-route parasitics) | scripts/idle_power.sh, runs/14 |
+| flops behind clock gates | 90% | 95.4% (9,463 of 9,918) | scripts/check_gating.py, runs/14 |
+| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/14 |
+| layer RC against OpenRCX | 5% per layer | +3.3%, -0.1%, -4.7%, -1.9% (Metal2 to Metal5) | scripts/rc_correlation.py, runs/14 |
+| 1,000 worst endpoints, global route against extracted | 150 ps | **413 beyond**, median +35 ps | scripts/rc_correlation.py, runs/14 |
+| stage margins | written with basis, and no endpoint that met its margin fails | table of runs/10 and runs/11 holds (3.33, 1.86, 1.48, 1.45 ns needed against 3.35, 1.92, 1.73, 1.83); no endpoint that met a margin fails | scripts/stage_margins.py, runs/14 |
+| RTL against the final netlist | proved | pass, 31 of 32,461 points on random runs | sign-off rtl, runs/14 |
+| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/14 |
+| DRC | clean | pass (kit's main and extra rules, 3 of 3, 3,740 s) | sign-off drc, runs/14 |
+| standard cells | about 31,000 (plan) | 56,054 logic cells, 80,031 placed cells | sign-off size and placement, runs/14 |
+| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/14 |
+| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/14 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes, every model figure within 4 ps of flat timing (tolerance 20 ps) | build/views, runs/14 |
 
 ## Release 1.0
 
-The release build ran from a fresh clone with an empty build folder:
-`make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`, then
-`make views NUM_THREADS=8`. It took 1 h 29 min to GDS and 1 h 28 min for
-sign-off and the own checks. Its first sign-off run, at commit 0516712,
-ended SIGNOFF FAIL only because the pending list still held the clock-slew
-row under which nothing failed. Commit 6cb1b3b removed the row, and the
-sign-off run on the same build ended SIGNOFF PASS (runs/11).
+The release build ran from a fresh clone of commit 6185753 with an empty
+build folder: `make gds NUM_THREADS=8` (1 h 31 min), then, at commit
+78ee51e, `make signoff NUM_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`
+and `make views NUM_THREADS=8` on the same build, with no stage rebuilt.
+The sign-off command ended SIGNOFF PASS with 29 checks (runs/14). The
+first release build of 1.0 (runs/11) is superseded by it.
 
-`signoff run --release` was not run, because three own checks miss (see
-Open). 1.0 is therefore released from this build **without sign-off**.
+`signoff run --release` was not run, because the endpoint correlation
+still misses (see Open). 1.0 is therefore released from this build
+**without sign-off**.
 
 To rebuild every view from a checkout:
 
@@ -92,42 +92,44 @@ target run with another count rebuilds from the floorplan.
 
 ## Closed
 
-- Sign-off of the release build (runs/11) by the command: SIGNOFF PASS,
+- Sign-off of the release build (runs/14) by the command: SIGNOFF PASS,
   29 checks, among them setup and hold in both modes at every corner, slew,
   capacitance and fanout, clock slew at typical, RTL against netlist,
   equivalence, gate-level simulation, crossings, DRC, LVS, antenna,
   routing, power and IR drop.
-- Clock slew at typical: registers far from their leaf buffer get a
-  buffer of their own after the tree is built (runs/11).
-- Own targets met on the release build: core_clk insertion delay, idle
-  power, gated-flop share, cell lists, layer RC against OpenRCX, scan flush
-  through all 8 chains, the four-state reset check, the views check, and
-  the floorplan and scan check in CI.
+- core_clk skew: far registers get a copy of their leaf buffer rather than
+  a buffer in series, and a clock net over 8 loads shares them with copies
+  of its driver, so no branch gains a stage (0.582 ns at slow, runs/13 and
+  runs/14).
+- Clock slew at typical (122.0 ps on the release build).
+- Stage margins: the table, the larger of the margins derived on runs/10
+  and runs/11 at each stage, holds on runs/14 (doc/flow_setup.rst).
+- Own targets met on the release build: core_clk insertion delay and
+  skew, idle power, gated-flop share, cell lists, layer RC against OpenRCX,
+  stage margins, scan flush through all 8 chains, the four-state reset
+  check, the views check, and the floorplan and scan check in CI.
 - The ECO on the routed database reroutes only its own nets and those
-  beside its cells (runs/10, runs/11); the flow estimates with sign-off's
-  capacitance spread at every stage.
+  beside its cells (runs/10, runs/11, runs/14); the flow estimates with
+  sign-off's capacitance spread at every stage.
 - The reset cases of both design reviews (R1 to R18) have bench runs that
   pass (doc/design_review.rst).
 
 ## Open
 
-- core_clk skew at the slow corner is 0.603 ns against 0.6 on the
-  release build. The far-leaf buffers that fixed clock slew made
-  `chroma_data[12]`, behind a far-leaf buffer 497 um from its leaf
-  buffer in a window-fill gated tree, the latest sink (2.227 ns against
-  2.127 on runs/10). The tree
-  builder does not see these buffers, so the next fix is to insert them
-  before the tree is balanced, or to keep the far-leaf buffer off the
-  latest branch (runs/11).
-- Endpoint correlation: 317 of the 1,000 worst endpoints lie beyond
-  150 ps of extracted slack. The cause is the coupling of single nets,
-  0.8 to 1.3 times the layer estimate, on chains of `_1` drivers, which no
-  layer value can carry (three attempts: runs/07, runs/10, runs/12).
-- Stage margins: the table derived on runs/10 misses the release build at
-  placement and clock tree, both at SRAM address pins that take hold
-  buffers in later stages (runs/11).
+- Endpoint correlation: 413 of the 1,000 worst endpoints lie beyond
+  150 ps of extracted slack on runs/14 (317 on runs/11). The largest gaps,
+  about 0.8 ns, are clock-gate enables of the window-fill and coarse-array
+  gate clones, whose paths run through long nets of `_1` drivers (a
+  register output at 0.186 pF in the global-route estimate and 0.250 pF
+  extracted). The same gaps are there before the ECO. As on runs/07,
+  runs/10 and runs/12, the cause is the coupling of single nets, 0.8 to
+  1.3 times the layer estimate, which no layer value can carry (three
+  attempts).
 - The ECO's antenna rounds route the whole block, as the detailed route
-  does, and changed 859 nets in runs/11.
+  does, and changed 833 nets in runs/14.
+- core_clk skew passes by 18 ps, and the estimates before extraction read
+  0.05 to 0.15 ns low, so a change to the tree is judged only after the
+  route.
 - The global router stopped once with a heap underflow (GRT-0183) on a
   gated clock root in a 4-thread build with other layer values (runs/12).
   Taking the non-default rule off the clock nets avoided it there; the
