@@ -140,6 +140,11 @@ the last few tens of ps are only seen after extraction. The latest sink,
 ``dec_a_write``, hangs on a leaf copy in the window-fill gated tree, whose
 gate now drives its root buffer and that buffer's copy.
 
+One probe of the tree stage alone, on this placement, pooled the far loads
+of all leaves that share a feed before grouping them. It gave 96 leaf
+copies against 99 and 0.418 ns against 0.434 ns at the mean arrival, too
+little to try in a build, so the flow groups each leaf's loads alone.
+
 Sign-off
 --------
 
