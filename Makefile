@@ -143,12 +143,17 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/9_eco.sha: FORCE | $(BUILD)/8_route.odb
-	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/wires.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	EXTRACT_STAGE=8_route $(RUN_OPENROAD) -log $(BUILD)/8_route_extract.log flow/extract.tcl
 	$(RUN_OPENROAD) -log $(BUILD)/9_eco.log flow/eco.tcl
-	$(RUN_OPENROAD) -log $(BUILD)/9_eco_antennas.log flow/eco_antennas.tcl
+	cp $(BUILD)/9_eco_local.odb $(BUILD)/9_eco_antennas.odb
+	for round in 1 2 3; do \
+	  $(RUN_OPENROAD) -log $(BUILD)/9_eco_antennas_$$round.log flow/eco_antennas.tcl || exit 1; \
+	  if grep -q '^ECO antennas: none' $(BUILD)/9_eco_antennas_$$round.log; then break; fi; \
+	done
+	$(RUN_OPENROAD) -log $(BUILD)/9_eco_extract.log flow/eco_extract.tcl
 
 # FILL AND FINAL DATABASE
 $(BUILD)/6_final.sha: FORCE | $(BUILD)/9_eco.odb

@@ -146,6 +146,24 @@ foreach driver [get_cells -filter "ref_name=~sg13g2_buf_*"] {
 }
 
 set block [ord::get_db_block]
+
+# A copy of a clock buffer, placed at x y and fed from the given net, takes
+# over the given load pins on a net of its own.
+proc copy_clock_buffer {master input x y name pins} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block $master clkbuf_$name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block clknet_$name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $copy_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $copy_net
+  }
+}
+
 set far_copies 0
 foreach leaf $far_leaves {
   lassign $leaf net far_loads
@@ -162,18 +180,8 @@ foreach leaf $far_leaves {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
 
-    set copy [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_far_$far_copies]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clknet_far_$far_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $leaf_input
-    [$copy findITerm X] connect $copy_net
-    foreach load $group {
-      set pin [sta::sta_to_db_pin [lindex $load 2]]
-      $pin disconnect
-      $pin connect $copy_net
-    }
+    set pins [lmap load $group {sta::sta_to_db_pin [lindex $load 2]}]
+    copy_clock_buffer [$leaf_buffer getMaster] $leaf_input $x $y far_$far_copies $pins
     incr far_copies
   }
 }
@@ -206,17 +214,8 @@ foreach net [$block getNets] {
   set size [expr {([llength $loads] + $shares - 1) / $shares}]
   lassign [$driver getLocation] x y
   for {set first $size} {$first < [llength $loads]} {incr first $size} {
-    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_feed_$feed_copies]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set copy_net [odb::dbNet_create $block clknet_feed_$feed_copies]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $driver_input
-    [$copy findITerm X] connect $copy_net
-    foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
-      $load disconnect
-      $load connect $copy_net
-    }
+    set pins [lrange $loads $first [expr {$first + $size - 1}]]
+    copy_clock_buffer [$driver getMaster] $driver_input $x $y feed_$feed_copies $pins
     incr feed_copies
   }
 }
