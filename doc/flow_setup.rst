@@ -267,8 +267,9 @@ routes locally:
 
 - The ECO nets lose their wires. They are the nets of new and resized
   cells and every net that gained or lost a pin.
-- Nets with a pin within 10 um of a changed cell stay free, so that the
-  router can move them aside for the new pins. Without them, shorts
+- Nets whose pins span a box that reaches within 10 um of a changed cell
+  stay free, so that the router can move them aside for the new pins.
+  Clock trunks that pass over a changed cell are among them. Without them, shorts
   between the new buffers' nets and held nets on Metal2 beside the clock
   gates stayed for every iteration.
 - Every other routed net is held: its wire is copied with each path
@@ -280,11 +281,18 @@ routes locally:
   other net whose wire changed, by comparing each net's wire before and
   after.
 
-Antenna repair is not local. ``flow/eco_antennas.tcl`` inserts diodes and
-jumpers and routes the block again with no net held, in a session of its
-own, as the detailed-route stage does. A local antenna round in the ECO's
-session left 359 nets without wires, 347 of them beside the new diodes
-(run 10).
+Antenna rounds are local too. Each round runs in a session of its own
+(``flow/eco_antennas.tcl``, at most three): diodes go on the nets that
+break the rule, those nets lose their wires, and they are routed again
+with the nets beside the diodes free and every other net held, as above.
+A round reports the same figures as the ECO. A round in the ECO's own
+session left 359 nets without wires (run 10), because the router still
+held the first route's copies. Until runs/14 the rounds therefore routed
+the whole block with no net held, and two diode rounds there changed 833
+nets. On the same ECO database the local round put 4 diodes on the one
+violating net and changed 16 other nets, and in run 15 one round put 2
+diodes on 2 nets and changed 7 others. ``flow/eco_extract.tcl`` then
+checks antennas and routing, writes the ECO database and extracts it.
 
 Correlation with OpenRCX
 ------------------------
@@ -511,8 +519,9 @@ against 3.35 ns) and at the clock tree (1.60 against 1.92 ns). No endpoint
 failed at the final database of either run, so the rule itself is not
 tested by a failure there.
 
-The table was tested on the release build of commit 6185753 (run 14),
-whose clock tree differs from both basis runs, and held at every stage:
+The table was tested on the release builds of commits 6185753 (run 14)
+and cc43e70 (run 15), whose clock tree differs from both basis runs, and
+held at every stage:
 
 .. list-table::
    :header-rows: 1
@@ -520,27 +529,32 @@ whose clock tree differs from both basis runs, and held at every stage:
    * - stage
      - margin in the table (ns)
      - margin run 14 needs (ns)
-     - largest optimism on run 14
+     - margin run 15 needs (ns)
+     - largest optimism on run 15
    * - placement
      - 3.35
      - 3.33
-     - ``u_win0.u_macro/A_ADDR[0]``, 3.274 ns
+     - 3.33
+     - ``u_win0.u_macro/A_ADDR[0]``, 3.271 ns
    * - clock tree
      - 1.92
      - 1.86
-     - ``u_coarse_array.best_sad[4]``, 1.807 ns
+     - 1.86
+     - ``u_coarse_array.best_sad[4]``, 1.806 ns
    * - global route
      - 1.73
      - 1.48
-     - ``u_gate_reconstruct.u_cell/GATE``, 1.425 ns
+     - 1.56
+     - ``u_gate_reconstruct.u_cell/GATE``, 1.505 ns
    * - detailed route
      - 1.83
      - 1.45
-     - ``u_gate_reconstruct.u_cell/GATE``, 1.390 ns
+     - 1.53
+     - ``u_gate_reconstruct.u_cell_clone1/GATE``, 1.479 ns
 
-No endpoint that met its margin failed at the final database of run 14.
-The placement margin holds by 20 ps only, since the three runs share the
-placement and the same SRAM address leads in each.
+No endpoint that met its margin failed at the final database of either
+run. The placement margin holds by 20 ps only, since the four runs share
+the placement and the same SRAM address leads in each.
 
 Running the checks
 ------------------
@@ -572,23 +586,33 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On the release build (run 14) the layer target passes (Metal2 +3.3%,
-  Metal3 -0.1%, Metal4 -4.7%, Metal5 -1.9%), as on run 11 (Metal4 -4.9%).
-  Shares measured again on run 10 (``scripts/routed_context.py``) held
-  run 10 within 5%, but a trial build with them read Metal4 -5.4% and
-  Metal5 -4.7% (run 12), so Metal4, with few wires whose neighbours depend
-  on the route, sits at the edge of the target either way.
-- 413 of the 1,000 worst endpoints lie beyond 150 ps on run 14 (median
-  +35 ps, from -786 to +385 ps), and 317 on run 11. On run 14 the largest
-  gaps are clock-gate enables of the window-fill and coarse-array gate
-  clones, about 0.8 ns, and they are the same against the detailed route
-  before the ECO (412 beyond). On the worst of them two nets of ``_1``
-  drivers, a register output with 8 loads and the inverter after it, read
-  0.186 and 0.175 pF at the global route and 0.250 and 0.223 pF
-  extracted, which accounts for about 0.64 ns. On run 10 each net's
-  OpenRCX total, put in place of its global-route estimate, brought all
-  1,000 within 150 ps, while its routed length on each layer times the
-  layer values left 255 beyond. The rest is coupling of single nets (0.8
-  to 1.3 times the layer estimate) on chains of ``_1`` drivers, which no
-  layer value carries.
+- On the release build (run 15) the layer target passes (Metal2 +3.3%,
+  Metal3 -0.1%, Metal4 -4.8%, Metal5 -2.6%), as on runs 11 and 14 (Metal4
+  -4.9% and -4.7%). Shares measured again on run 10
+  (``scripts/routed_context.py``) held run 10 within 5%, but a trial build
+  with them read Metal4 -5.4% and Metal5 -4.7% (run 12), so Metal4, with
+  few wires whose neighbours depend on the route, sits at the edge of the
+  target either way.
+- 389 of the 1,000 worst endpoints lie beyond 150 ps on run 15 (median
+  +37 ps, from -774 to +367 ps), 413 on run 14 and 317 on run 11. On run
+  15, 275 read worse at the global route than extracted and 114 better.
+  The largest gaps, about 0.8 ns, are clock-gate enables of the
+  window-fill and coarse-array gate clones, whose paths run through long
+  nets of weak drivers.
+- The estimate joins each pin to the centre of its GCell (7.2 um) on the
+  layer above the pin, and GCell centres to each other. A two-pin net
+  whose pins are under 8 um apart but in neighbouring GCells reads 1.9 fF
+  against 0.6 to 1.0 fF extracted, since it gains a whole GCell step, and
+  two-pin nets over 64 um read 7% low. The Metal2 value at the global route
+  (0.608 of the routed one) holds the total, not this spread. Nets over
+  8 fF spread 0.76 to 1.31 times their estimate with their coupling (run
+  14, 10th to 90th percentile), which no layer value carries. On run 10
+  each net's OpenRCX total, put in place of its estimate, brought all
+  1,000 endpoints within 150 ps.
+- A weak driver turns that spread into a large gap. The kit's transition
+  limit is 2.5 ns, and a ``nor4_1`` at 1.9 ns of slew gave 216 ps of one
+  endpoint's gap on run 14. A 0.5 ns limit at the global route (run 16)
+  left 269 endpoints beyond 150 ps, against 412 on the same comparison of
+  run 14, and cut the largest gap to 259 ps (786 ps on run 14's final
+  database), for 2.1% more area and 3,000 buffers. It is not in the flow.
 - Hold, the fast corner and the shift mode are not part of either check.

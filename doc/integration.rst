@@ -183,7 +183,7 @@ from the south die edge and ``VSS`` crossings 50 um north of them
 (``signoff/me_transform.power.toml``, written by ``make power-sources``).
 The block takes the whole 2.5% static drop of the requirements for
 itself; drop in the chip's grid adds to it. With that feed the block's
-own drop is 0.11% at 78.6 mW (sign-off workload, run 14, the release
+own drop is 0.11% at 78.6 mW (sign-off workload, run 15, the release
 build).
 
 Clocks and resets
@@ -193,7 +193,7 @@ Clocks and resets
 They are asynchronous to each other, and every crossing between them is
 inside the block. Each clock drives a root buffer beside its pin. The
 chip balances its own registers at the ports against the block's
-insertion delay, measured on the extracted release build (run 14 of the
+insertion delay, measured on the extracted release build (run 15 of the
 run table):
 
 .. list-table::
@@ -206,24 +206,24 @@ run table):
      - largest (ns)
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.632
-     - 1.858
+     - 1.622
+     - 1.855
      - 2.214
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.738
-     - 0.844
-     - 1.045
+     - 0.728
+     - 0.841
+     - 1.042
    * - ``fs_clk``
      - slow_1p08V_125C
-     - 1.130
-     - 1.203
-     - 1.256
+     - 1.128
+     - 1.201
+     - 1.250
    * - ``fs_clk``
      - fast_1p32V_m40C
-     - 0.488
-     - 0.528
-     - 0.565
+     - 0.486
+     - 0.525
+     - 0.557
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer on its own clock. A reset must be held for at
@@ -245,7 +245,7 @@ Scan
 ----
 
 Eight chains are stitched by placement, balanced to one flop: 1,240
-flops in chains 0 to 4 and 1,239 in chains 5 to 7 (run 14). The
+flops in chains 0 to 4 and 1,239 in chains 5 to 7 (run 15). The
 ``fs_clk`` flops come first, so a single chain changes clock, through a
 lockup latch (sg13g2_dllrq_1) that holds the bit for half a period. Shift
 runs at 25 MHz on both clocks, in phase, with ``scan_en`` high and

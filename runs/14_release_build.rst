@@ -366,6 +366,97 @@ after it read 0.186 and 0.175 pF at the global route and 0.250 and
 single long nets on weak drivers found on runs 07, 10 and 12, and the
 target stays pending after three attempts.
 
+Endpoint diagnosis on this build
+--------------------------------
+
+A later look at the same databases split the 413 endpoints by sign. 337
+read worse at the global route than extracted, by more than 150 ps, and 76
+read better. We timed the 1,000 endpoints with ``report_checks -format
+json`` on ``7_grt.odb`` (global-route estimate, slow layer RC) and on
+``6_final.odb`` with the SPEF of ``scripts/rc_correlation.py``, and wrote
+the estimate of every net with ``estimate_parasitics -global_routing
+-spef_file``. These scripts were run by hand and are not in the project.
+
+Per net, the estimate against OpenRCX (slow, times 1.12), binned by the
+estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - nets
+     - estimate over OpenRCX, sum
+     - 10th to 90th percentile of the ratio
+   * - under 2 fF
+     - 24,295
+     - 1.20
+     - 0.65 to 2.61
+   * - 2 to 4 fF
+     - 22,195
+     - 1.35
+     - 0.83 to 3.13
+   * - 4 to 8 fF
+     - 13,130
+     - 1.05
+     - 0.78 to 1.67
+   * - 8 to 32 fF
+     - 13,895
+     - 0.95
+     - 0.77 to 1.31
+   * - over 32 fF
+     - 3,263
+     - 0.95 to 0.98
+     - 0.76 to 1.25
+
+The estimate joins each pin to the centre of its GCell (7.2 um, 15 Metal2
+tracks) on the layer above the pin, and GCell centres to each other. A
+two-pin net whose pins lie in one GCell reads about 0.75 fF wherever its
+pins are, against 0.32 to 0.86 fF extracted. A two-pin net whose pins are
+under 8 um apart but in neighbouring GCells (13,647 nets) reads 1.9 fF
+against 0.6 to 1.0 fF, since it gains a whole GCell step. Two-pin nets
+over 64 um apart read 7% low.
+
+Along the paths, with the same cells at both stages, the gap of each
+endpoint was split by the estimate of each stage's net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - nets over 32 fF
+     - nets of 8 to 32 fF
+     - nets under 8 fF
+     - clock
+   * - estimate pessimistic by over 150 ps
+     - 288
+     - +163 ps
+     - +8 ps
+     - +81 ps
+     - +4 ps
+   * - estimate optimistic by over 150 ps
+     - 70
+     - -128 ps
+     - -120 ps
+     - -27 ps
+     - -28 ps
+
+Long nets carry most of the gap in both directions, and their error is
+spread, not a bias. It is largest on weak drivers. On
+``u_window_fill.stage_data[5]`` a ``nor4_1`` drives 74 fF in the estimate
+and 63 fF extracted at 1.9 ns of slew, and that one stage gives 216 ps of
+the 301 ps gap. The kit's default transition limit is 2.5 ns, so repair
+leaves such nets.
+
+We estimated on the same two reports what two changes to the estimate or
+the repair could gain. Taking the whole error off the nets under 8 fF, as
+a finer GCell grid would in part, leaves 363 endpoints beyond 150 ps.
+Taking three quarters of the error off every stage whose estimated slew is
+over 0.5 ns, as a transition limit of 0.5 ns would roughly do, leaves 208.
+Both together leave 126. These are path arithmetic, not runs, and neither
+change was built. No one setting of the estimate reaches the target, and
+it stays pending.
+
 Not run
 -------
 

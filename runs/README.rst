@@ -159,3 +159,23 @@ Each run has its own record beside this file.
      - 0
      - 2,238,785 with SRAMs
      - 14_release_build.rst
+   * - 15 release build with local antenna rounds
+     - cc43e70
+     - sign-off, PASS; own checks miss only the endpoint correlation
+     - +0.304 (func, slow, extracted)
+     - 0
+     - +0.108 (fast)
+     - 0
+     - 0
+     - 2,238,994 with SRAMs
+     - 15_release_build.rst
+   * - 16 transition-limit trial
+     - cc43e70 with one added line, from run 14's clock tree
+     - detailed route, 4 threads
+     - +0.473 (flow, slow, extracted)
+     - 0
+     - +0.150 (global route)
+     - 0
+     - 0
+     - 2,285,979 with SRAMs at the global route
+     - 16_transition_limit_trial.rst
