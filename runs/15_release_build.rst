@@ -87,10 +87,13 @@ The databases of this run and of run 14 write the same DEF at every stage
 up to the global route. The synthesized netlists differ in the names of two
 buffered nets in the DCT and IDCT, which the floorplan stage no longer
 shows. The detailed routes then differ from the first pass on (3,800,943
-against 3,800,880 um). So the detailed route does not repeat exactly
-between two clean builds at 8 threads, and the ECO of this run differs
-from that of run 14. The cause, a difference in the database that DEF does
-not show or an order in the router, was not found.
+against 3,800,880 um), and the ECO of this run differs from that of run 14.
+A second detailed route of this run's own global-route database, at 8
+threads, repeated it pass for pass (3,800,943 um, 501,012 vias and 21,302
+violations after the first pass, 3,782,520 um and no violation at the end,
+then 34 antenna violations found); it was stopped in its antenna round. The router therefore repeats on
+one database, and the two builds' databases differ in something that DEF
+does not show, which starts with the synthesized netlist.
 
 ECO
 ---
@@ -363,5 +366,5 @@ Not run
 
 ``signoff run --release`` was not run, since the endpoint correlation
 fails. The full-size picture run was not repeated (the RTL is that of
-runs/09). The cause of the different routes of runs 14 and 15 was not
-found.
+runs/09). Why synthesis named two nets differently in the two builds was
+not found.

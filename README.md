@@ -88,9 +88,9 @@ To rebuild every view from a checkout:
 
 Results go to `build/me_transform`, `build/signoff/me_transform` and
 `build/views`. A target run with another thread count rebuilds from the
-floorplan. Two clean builds at 8 threads (runs/14 and runs/15) wrote the
-same DEF at every stage up to the global route, but their detailed routes
-differ (see Open).
+floorplan. Where it was tried (the clock tree and the detailed route), a
+stage repeated exactly on the same database at a fixed thread count, but
+two clean builds need not give the same route (see Open).
 
 ## Closed
 
@@ -139,11 +139,12 @@ differ (see Open).
 - core_clk skew passes by 7 ps (0.593 ns), and the estimates before
   extraction read 0.05 to 0.15 ns low, so a change to the tree is judged
   only after the route.
-- The detailed route does not repeat exactly between two clean builds at
-  8 threads: runs/14 and runs/15 routed from databases that write the same
-  DEF, and their routes differ from the first pass on. The synthesized
-  netlists of the two builds differ in the names of two buffered nets.
-  The cause was not found.
+- Two clean builds at 8 threads do not give the same route. Synthesis
+  named two buffered nets differently in runs/14 and runs/15, their
+  databases then wrote the same DEF up to the global route, and their
+  detailed routes differ from the first pass on. A second route of the
+  same global-route database repeated it pass for pass, so the difference
+  enters with the netlist. Why synthesis differs was not found.
 - The global router stopped once with a heap underflow (GRT-0183) on a
   gated clock root in a 4-thread build with other layer values (runs/12).
   Taking the non-default rule off the clock nets avoided it there; the
