@@ -145,6 +145,9 @@ two clean builds need not give the same route (see Open).
   detailed routes differ from the first pass on. A second route of the
   same global-route database repeated it pass for pass, so the difference
   enters with the netlist. Why synthesis differs was not found.
+- The ECO stage's own fanout report counts antenna diodes as loads, so
+  one net reads 12 against the limit of 8 there (`fanout29072`); sign-off
+  does not count diodes and finds at most 8.
 - The global router stopped once with a heap underflow (GRT-0183) on a
   gated clock root in a 4-thread build with other layer values (runs/12).
   Taking the non-default rule off the clock nets avoided it there; the
