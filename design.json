@@ -76,10 +76,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lowdelay",
-      "+test=intra",
-      "+test=matrix",
-      "+test=qscale +idle_reset=fs",
+      "+test=lowdelay +row_cycles=11652",
+      "+test=intra +mb_lag=2",
+      "+test=matrix +mb_lag=1",
+      "+test=qscale +idle_reset=fs +resume_delay=2",
       "+test=edges",
       "+test=backpressure",
       "+test=core_reset +latency=1000",

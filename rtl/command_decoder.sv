@@ -19,6 +19,7 @@ module command_decoder (
   // SEQUENCER
   input  logic        picture_done,
   input  logic        core_flush,
+  input  logic        picture_started,
   output logic        qscale_valid,
   input  logic        qscale_ready,
   output logic [4:0]  quantiser_scale_code,
@@ -52,11 +53,16 @@ module command_decoder (
   logic       last_macroblock;
   logic       push;
   logic       pop;
+  logic       drop_picture;
 
   assign opcode = cmd_data[31:28];
   assign transfer = cmd_valid & cmd_ready;
   assign last_matrix_word = matrix_index == 6'd63;
   assign last_macroblock = (received_column == width_mb - 6'd1) & (received_row == height_mb - 6'd1);
+
+  // The flush drops only a picture whose first slot has started. A picture
+  // still waiting for its first slot keeps its parameters and queue.
+  assign drop_picture = core_flush && picture_started;
 
   // ACCEPTANCE
   // cmd_ready is registered, so it is decided one cycle ahead from the word
@@ -102,13 +108,11 @@ module command_decoder (
     end
   end
 
-  // A flush in the same cycle as a PICTURE packet abandons that picture too,
-  // so the sequencer and this unit agree on which picture is in flight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       picture_active <= 1'b0;
       picture_start <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       picture_active <= 1'b0;
       picture_start <= 1'b0;
     end else if (transfer && !matrix_body && opcode == OPCODE_PICTURE) begin
@@ -125,14 +129,14 @@ module command_decoder (
   // MACROBLOCK COUNT
   // Only the width x height packets of the picture are queued. Others are
   // dropped, so a stray packet after a flush can never block the port.
-  assign push = transfer && !matrix_body && opcode == OPCODE_MACROBLOCK && macroblocks_expected && !core_flush;
+  assign push = transfer && !matrix_body && opcode == OPCODE_MACROBLOCK && macroblocks_expected && !drop_picture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macroblocks_expected <= 1'b0;
       received_column <= 6'd0;
       received_row <= 6'd0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       macroblocks_expected <= 1'b0;
     end else if (transfer && !matrix_body && opcode == OPCODE_PICTURE) begin
       macroblocks_expected <= cmd_data[25:20] != 6'd0 && cmd_data[19:14] != 6'd0;
@@ -161,7 +165,7 @@ module command_decoder (
       queue_count <= 2'd0;
       queue_head <= 5'd0;
       queue_tail <= 5'd0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       queue_count <= 2'd0;
     end else begin
       case ({push, pop})

@@ -23,6 +23,7 @@ module fs_interface (
   input  logic        core_clk,
   input  logic        rst_n,
   output logic        core_flush,
+  output logic        fs_running,
 
   input  logic        core_req_valid,
   output logic        core_req_ready,
@@ -93,6 +94,8 @@ module fs_interface (
       core_flush <= fs_active_previous && !fs_active;
     end
   end
+
+  assign fs_running = fs_active;
 
   // REQUEST FIFO
   async_fifo #(

@@ -10,6 +10,8 @@ module mb_sequencer (
   input  logic [5:0]      height_mb,
   output logic            picture_done,
   input  logic            core_flush,
+  input  logic            fs_running,
+  output logic            picture_started,
   output logic            abandon,
   output logic [1:0]      num_refs,
   output logic            emit_recon,
@@ -166,6 +168,9 @@ module mb_sequencer (
 
   logic       searching;
   logic       load_next;
+  logic       stage_work;
+  logic       launch;
+  logic       drop_picture;
   logic       slot_finished;
   logic       conflict_dec;
   logic       conflict_win;
@@ -174,6 +179,17 @@ module mb_sequencer (
   assign searching = num_refs != 2'd0;
   assign load_next = state == STATE_PLAN && !f_valid && !fill_finished;
   assign qscale_ready = load_next;
+
+  // A slot goes ahead with F empty when no MACROBLOCK packet is waiting, so
+  // the macroblocks already inside never wait for a later packet. No slot
+  // starts while the fs side is in reset.
+  assign stage_work = c_valid || r_valid || t_valid;
+  assign launch = state == STATE_PLAN && !picture_empty && fs_running && (!load_next || (!qscale_valid && stage_work));
+
+  // A flush abandons a picture only once its first slot has started. One
+  // that has not started, such as a PICTURE taken after the fall of
+  // fs_rst_n but before the flush, is kept and starts after the reset.
+  assign drop_picture = core_flush && picture_started;
 
   // At a row change the new window overwrites ring rows that the search of
   // the previous row still reads, so its fill moves to the end of the slot.
@@ -184,9 +200,9 @@ module mb_sequencer (
   assign picture_empty = fill_finished && !f_valid && !c_valid && !r_valid && !t_valid;
 
   // SLOT STATE
-  // A flush drops the sequencer straight to idle. The first start of a new
-  // picture needs a PICTURE and a MACROBLOCK packet, at least eight cycles,
-  // and the unit reset that follows abandon releases after three.
+  // A flush drops a started picture straight to idle, and abandon pulses on
+  // every flush. The unit reset that follows abandon releases after three
+  // cycles, well before the fs side leaves its reset and a slot can start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -200,7 +216,7 @@ module mb_sequencer (
       fill_cur_enable <= 1'b0;
       fill_dec_enable <= 1'b0;
       fill_win_enable <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       state <= STATE_IDLE;
       abandon <= 1'b1;
       picture_done <= 1'b0;
@@ -211,7 +227,7 @@ module mb_sequencer (
       fill_dec_enable <= 1'b0;
       fill_win_enable <= 1'b0;
     end else begin
-      abandon <= 1'b0;
+      abandon <= core_flush;
       picture_done <= 1'b0;
       case (state)
         STATE_IDLE: begin
@@ -226,7 +242,7 @@ module mb_sequencer (
           if (picture_empty) begin
             state <= STATE_IDLE;
             picture_done <= 1'b1;
-          end else if (!load_next) begin
+          end else if (launch) begin
             state <= STATE_LAUNCH;
             fill_cur_enable <= f_valid;
             fill_dec_enable <= f_valid && searching && !conflict_dec;
@@ -264,6 +280,16 @@ module mb_sequencer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_started <= 1'b0;
+    end else if (drop_picture || (state == STATE_PLAN && picture_empty)) begin
+      picture_started <= 1'b0;
+    end else if (launch) begin
+      picture_started <= 1'b1;
+    end
+  end
+
   // UNIT ACTIVITY
   // An active flag rises one cycle ahead of its start pulse, which opens the
   // unit's clock gate in time, and falls with the unit's done.
@@ -273,12 +299,12 @@ module mb_sequencer (
       coarse_active <= 1'b0;
       refine_active <= 1'b0;
       transform_active <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       fill_active <= 1'b0;
       coarse_active <= 1'b0;
       refine_active <= 1'b0;
       transform_active <= 1'b0;
-    end else if (state == STATE_PLAN && !picture_empty && !load_next) begin
+    end else if (launch) begin
       fill_active <= f_valid || (c_valid && searching && !conflict_win);
       coarse_active <= c_valid && searching;
       refine_active <= r_valid && searching;
@@ -307,7 +333,7 @@ module mb_sequencer (
       coarse_start <= 1'b0;
       refine_start <= 1'b0;
       transform_start <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       fill_start <= 1'b0;
       coarse_start <= 1'b0;
       refine_start <= 1'b0;
@@ -324,7 +350,7 @@ module mb_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       header_valid <= 1'b0;
     end else if (state == STATE_LAUNCH && transform_active) begin
       header_valid <= 1'b1;
@@ -340,7 +366,7 @@ module mb_sequencer (
       next_y <= 6'd0;
       next_index <= 2'd0;
       fill_finished <= 1'b1;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       fill_finished <= 1'b1;
     end else if (state == STATE_IDLE && picture_start) begin
       next_x <= 6'd0;
@@ -374,7 +400,7 @@ module mb_sequencer (
       c_valid <= 1'b0;
       r_valid <= 1'b0;
       t_valid <= 1'b0;
-    end else if (core_flush) begin
+    end else if (drop_picture) begin
       f_valid <= 1'b0;
       c_valid <= 1'b0;
       r_valid <= 1'b0;

@@ -71,6 +71,8 @@ module me_transform (
   logic [1:0]      num_refs;
   logic            emit_recon;
   logic            core_flush;
+  logic            fs_running;
+  logic            picture_started;
   logic            qscale_valid;
   logic            qscale_ready;
   logic [4:0]      quantiser_scale_code;
@@ -300,6 +302,7 @@ module me_transform (
     .q_scale_type         (q_scale_type),
     .picture_done         (picture_done),
     .core_flush           (core_flush),
+    .picture_started      (picture_started),
     .qscale_valid         (qscale_valid),
     .qscale_ready         (qscale_ready),
     .quantiser_scale_code (quantiser_scale_code),
@@ -318,6 +321,8 @@ module me_transform (
     .height_mb                      (height_mb),
     .picture_done                   (picture_done),
     .core_flush                     (core_flush),
+    .fs_running                     (fs_running),
+    .picture_started                (picture_started),
     .abandon                        (abandon),
     .num_refs                       (num_refs),
     .emit_recon                     (emit_recon),
@@ -479,6 +484,7 @@ module me_transform (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
     .core_flush       (core_flush),
+    .fs_running       (fs_running),
     .core_req_valid   (core_req_valid),
     .core_req_ready   (core_req_ready),
     .core_req_data    (core_req_data),

@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 62000                      # twice the planned 31,000
 
 [limits]
-ir_drop_pct = 2.5                  # static drop per rail
+ir_drop_pct = 0.5                  # static drop per rail: the block's share of 2.5%, the chip's grid keeps 2.0%
 
 [routing]
 top_layer = "Metal5"               # signals on Metal1 to Metal5

@@ -127,6 +127,8 @@ module me_transform_tb #(
   int          beats_sent;
   int          beats_owed;
   int          store_errors;
+  int          macroblocks_done;
+  int          resume_delay;                 // +resume_delay: next packet offered that many cycles into an fs reset
 
   assign scan_in = '0;
   assign scan_en = 1'b0;
@@ -177,6 +179,10 @@ module me_transform_tb #(
     .seed              (seed),
     .reset_asserted    (reset_asserted),
     .reset_released    (reset_released),
+    .core_cycle        (core_cycle),
+    .picture_width     (picture_width),
+    .picture_height    (picture_height),
+    .macroblocks_done  (macroblocks_done),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_data          (cmd_data),
@@ -343,6 +349,9 @@ module me_transform_tb #(
 
     // RUN OPTIONS
     void'($value$plusargs("latency=%d", latency));
+    if (!$value$plusargs("resume_delay=%d", resume_delay)) begin
+      resume_delay = -1;
+    end
     idle_reset_kind = 0;
     pause_index = -1;
     if ($value$plusargs("idle_reset=%s", reset_name)) begin
@@ -399,6 +408,17 @@ module me_transform_tb #(
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+  end
+
+  // Packets closed by their last word, for the pacing of MACROBLOCK packets
+  initial begin
+    macroblocks_done = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && coef_valid && coef_ready && coef_last && coef_data[31:30] != 2'd3) begin
+      macroblocks_done <= macroblocks_done + 1;
+    end
   end
 
   // RESETS
@@ -500,7 +520,17 @@ module me_transform_tb #(
                idle_picture, requests_taken, beats_sent, recon_beats);
       quiet = 1'b1;
       #2.3;
-      pulse_reset(idle_reset_kind);
+      if (idle_reset_kind == RESET_FS && resume_delay >= 0) begin
+        fork
+          pulse_reset(idle_reset_kind);
+          begin
+            repeat (resume_delay) @(negedge core_clk);
+            command_resume = 1'b1;
+          end
+        join
+      end else begin
+        pulse_reset(idle_reset_kind);
+      end
       command_resume = 1'b1;
     end
   end

@@ -18,6 +18,10 @@ module tb_command_driver (
   input  int          seed,
   input  logic        reset_asserted,
   input  logic        reset_released,
+  input  longint      core_cycle,
+  input  int          picture_width [8],
+  input  int          picture_height [8],
+  input  int          macroblocks_done,
   output logic        cmd_valid,
   input  logic        cmd_ready,
   output logic [31:0] cmd_data,
@@ -28,7 +32,9 @@ module tb_command_driver (
 
   import tb_package::*;
 
+  localparam int OPCODE_PICTURE = 1;
   localparam int OPCODE_MATRIX = 2;
+  localparam int OPCODE_MACROBLOCK = 3;
   localparam int MATRIX_WORDS = 65;
 
   logic [31:0] words [4096];
@@ -36,6 +42,22 @@ module tb_command_driver (
   int          index;
   logic        taken;
   logic        replaying;
+
+  // MACROBLOCK PACING
+  // +mb_lag=L offers the packet of macroblock m of the run only once the last
+  // words of m - L macroblocks have been taken, as a rate control that sets each
+  // code from the bits of the macroblocks before it. +row_cycles=N offers the
+  // packets of macroblock row r only N x (r + 1) cycles after the PICTURE packet
+  // was taken, as a live source whose rows reach the frame store in real time.
+  // +resume_delay=D offers the next packet D cycles after the assertion of an
+  // fs reset, in place of at the release.
+  int          mb_lag;
+  int          row_cycles;
+  int          resume_delay;
+  int          current_picture;
+  longint      picture_taken_cycle;
+  int          macroblock_number;
+  int          macroblock_in_picture;
 
   // Transfers are sampled on the rising edge and the port is driven on the
   // falling edge, so the block never sees a change at its own sampling edge.
@@ -45,6 +67,8 @@ module tb_command_driver (
       for (int p = 0; p < picture_count; p++) begin
         if (picture_word[p] == index && !replaying) begin
           pictures_accepted <= p + 1;
+          current_picture = p;
+          picture_taken_cycle = core_cycle;
         end
       end
     end
@@ -89,6 +113,19 @@ module tb_command_driver (
     taken = 1'b0;
     replaying = 1'b0;
     index = 0;
+    current_picture = -1;
+    picture_taken_cycle = 0;
+    macroblock_number = 0;
+    macroblock_in_picture = 0;
+    if (!$value$plusargs("mb_lag=%d", mb_lag)) begin
+      mb_lag = 0;
+    end
+    if (!$value$plusargs("row_cycles=%d", row_cycles)) begin
+      row_cycles = 0;
+    end
+    if (!$value$plusargs("resume_delay=%d", resume_delay)) begin
+      resume_delay = -1;
+    end
     wait (loaded);
     $readmemh({case_directory(), "/commands.hex"}, words);
     random_state = 32'h2545f491 ^ seed;
@@ -110,7 +147,14 @@ module tb_command_driver (
         index = resume_index;
       end
       if (reset_kind != 0 && index == resume_index) begin
-        wait (reset_released);
+        if (resume_delay >= 0) begin
+          wait (reset_asserted);
+          repeat (resume_delay) begin
+            @(negedge core_clk);
+          end
+        end else begin
+          wait (reset_released);
+        end
       end
       if (index == pause_index && !resume) begin
         paused = 1'b1;
@@ -118,6 +162,18 @@ module tb_command_driver (
         paused = 1'b0;
         if (replay_matrices) begin
           replay();
+        end
+      end
+
+      if (int'(words[index][31:28]) == OPCODE_PICTURE) begin
+        macroblock_in_picture = 0;
+      end
+      if (int'(words[index][31:28]) == OPCODE_MACROBLOCK && current_picture >= 0
+          && macroblock_in_picture < picture_width[current_picture] * picture_height[current_picture]) begin
+        while ((mb_lag > 0 && macroblock_number >= mb_lag && macroblocks_done <= macroblock_number - mb_lag)
+               || (row_cycles > 0 && core_cycle < picture_taken_cycle
+                   + longint'(row_cycles) * longint'(macroblock_in_picture / picture_width[current_picture] + 1))) begin
+          @(negedge core_clk);
         end
       end
 
@@ -136,6 +192,11 @@ module tb_command_driver (
       end
       cmd_valid = 1'b0;
       if (taken) begin
+        if (int'(words[index][31:28]) == OPCODE_MACROBLOCK && current_picture >= 0
+            && macroblock_in_picture < picture_width[current_picture] * picture_height[current_picture]) begin
+          macroblock_number = macroblock_number + 1;
+          macroblock_in_picture = macroblock_in_picture + 1;
+        end
         index = index + 1;
       end
     end
