@@ -200,17 +200,18 @@ check-floorplan-fails: $(BUILD)/4_gpl.odb
 
 # The specification limits core_clk skew and insertion delay at every corner, SRAM
 # clock pins included. The routed design is judged on the parasitics that a
-# sign-off run extracted, where they exist. An SRAM clocked from the port must
-# fail the check.
+# sign-off run extracted, and the check fails without them. An SRAM clocked
+# from the port must fail the check. That case is a clock-tree database with
+# no extraction, so it asks for estimated parasitics.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-CLOCK_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_*.spef) $(wildcard $(SIGNOFF_OUT)/parasitics/fast_*.spef)
+CLOCK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 check-clock: $(BUILD)/6_final.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/clock_report.py $(BUILD)/6_final.odb $(CLOCK_SPEF)
 
 check-clock-fails: $(BUILD)/6_cts.odb
 	$(STAGE_ENV) $(OPENROAD) -no_init -exit -python tests/cases/clock_bypass.py $(BUILD)/6_cts.odb build/clock_bypass.odb
-	! $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/clock_report.py build/clock_bypass.odb > build/clock_bypass.txt
+	! $(STAGE_ENV) $(OPENROAD) -no_init -exit -python scripts/clock_report.py build/clock_bypass.odb --estimate > build/clock_bypass.txt
 	grep -q 'FAIL core_clk skew .* at the fast corner, from u_win0.u_macro/A_CLK' build/clock_bypass.txt
 
 ci-flow: setup check-setup-fails $(BUILD)/ci_checks.txt check-floorplan check-floorplan-fails
@@ -258,8 +259,8 @@ check-xcheck-fails:
 	! tests/xcheck/run.sh +no_reset
 
 # The final database has no parasitics of its own, so the check reads the
-# typical-corner SPEF of a sign-off run where one exists.
-IDLE_POWER_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef)
+# typical-corner SPEF of a sign-off run and fails without it.
+IDLE_POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 
 check-idle-power: $(BUILD)/6_final.odb
 	scripts/idle_power.sh $< $(IDLE_POWER_SPEF)
@@ -298,14 +299,16 @@ OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check
   check-views check-views-fails
 
 # SIGN-OFF
-# The command runs first, so that the clock check reads its parasitics. Every
-# own check runs even when an earlier one fails, and make fails at the end.
+# The command runs first, so that the clock and idle-power checks read its
+# parasitics. Every own check runs even when the command or an earlier check
+# fails, and the target fails at the end if any of them failed.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 
 signoff: $(BUILD)/6_final.gds
-	-signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-	$(MAKE) -k $(OWN_CHECKS)
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
+	  $(MAKE) -k $(OWN_CHECKS) || status=1; \
+	  exit $$status
 
 # HOLD BUFFERS BY ENDPOINT CLASS
 # Count, area and power of the hold buffers by the endpoint of the worst
@@ -391,6 +394,11 @@ check-views-fails: $(CHECK_VIEW_FILES) $(VIEW_ODB)
 # build folder, where they are generated.
 FULL_PICTURE = build/full_picture
 FULL_PICTURE_RUNS = full_picture full_lowdelay
+
+# The low-delay case is a live source at 25 frames/s: the MACROBLOCK packets
+# of each row come one row time (45 x 2,913 cycles) after those of the row
+# before.
+FULL_PICTURE_ARGS_full_lowdelay = +row_cycles=131085
 FULL_PICTURE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 FULL_PICTURE_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FULL_PICTURE_MODELS = tests/scan/sg13g2_slgcp_1.v $(FULL_PICTURE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -406,9 +414,8 @@ full-picture:
 	  --top-module me_transform_tb --Mdir $(FULL_PICTURE)/obj -o bench \
 	  $(FULL_PICTURE_MODELS) $(DESIGN_FILES) $(FULL_PICTURE_BENCH) > $(FULL_PICTURE)/build.log 2>&1 \
 	  || { tail -20 $(FULL_PICTURE)/build.log; exit 1; }
-	for run in $(FULL_PICTURE_RUNS); do \
-	  $(FULL_PICTURE)/obj/bench +test=$$run +cases=$(FULL_PICTURE)/cases > $(FULL_PICTURE)/$$run.log 2>&1 & \
-	done; wait
+	$(foreach run,$(FULL_PICTURE_RUNS),$(FULL_PICTURE)/obj/bench +test=$(run) $(FULL_PICTURE_ARGS_$(run)) \
+	  +cases=$(FULL_PICTURE)/cases > $(FULL_PICTURE)/$(run).log 2>&1 &) wait
 	@status=0; for run in $(FULL_PICTURE_RUNS); do \
 	  echo "$$run:"; grep -E '^(test|core_clk|checked|picture|latency|FIGURE|BENCH|- Verilator: \$$finish)' $(FULL_PICTURE)/$$run.log; \
 	  grep -q '^BENCH PASS' $(FULL_PICTURE)/$$run.log && ! grep -q '^BENCH FAIL' $(FULL_PICTURE)/$$run.log || status=1; \

@@ -234,7 +234,7 @@ since the tree meets part of their input hold.
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer on its own clock. A reset must be held for at
 least 8 cycles of the slower clock with both clocks running. The block
-expects two things of its neighbours:
+expects three things of its neighbours:
 
 - The frame-store controller is reset together with ``fs_rst_n`` for this
   block's requests, fill beats and reconstruction count. Fill beats carry
@@ -243,6 +243,11 @@ expects two things of its neighbours:
 - The VLC works on ``core_clk`` and is reset with ``core_rst_n``. A core
   reset cuts a coefficient packet without ``coef_last``; an fs reset
   closes a cut packet with an abort word.
+- The encoder controller works on ``core_clk`` and is reset with
+  ``core_rst_n``, so its first word after the reset starts a packet. A
+  core reset makes the block forget a packet in progress, and the body
+  words of a cut MATRIX packet would be read as packets (weight 1 gives
+  R = 2^20, which reads as PICTURE).
 
 The frame store restarts its placement of reconstruction beats at each
 ``recon_first``.

@@ -308,7 +308,9 @@ every port of that domain holds ``valid`` and ``ready`` low, and the ports
 of the other domain that lead into it do too, so no port accepts a
 transfer while the logic behind it is in reset. The one exception is
 ``fill_ready`` during a core reset: the beats it takes then are owed beats,
-which the fs side drops without passing them on.
+which the fs side drops without passing them on. The command and
+coefficient ports lead into the core side only, so they go on working
+through an fs reset.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +323,12 @@ which the fs side drops without passing them on.
        output. The weighting matrices in WQM are kept but must be reloaded
        before they are relied on. A coefficient packet in flight is cut
        without ``coef_last``, so the VLC, which works on ``core_clk``, must
-       be reset with ``core_rst_n``.
+       be reset with ``core_rst_n``. The command decoder forgets a packet
+       in progress, so the encoder controller, which also works on
+       ``core_clk``, must be reset with ``core_rst_n`` and start a packet
+       with its first word after the reset. A body word of a cut MATRIX
+       packet would otherwise be read as a packet (weight 1 gives
+       R = 2^20, which reads as PICTURE).
        The fs side keeps its owed-beat count. A request word or
        reconstruction beat already offered on ``req_data`` or
        ``recon_data`` stays until the frame store takes it, and the
@@ -338,10 +345,21 @@ which the fs side drops without passing them on.
        reconstruction beat carries ``recon_first``.
    * - ``fs_rst_n`` low
      - The fs side clears its FIFO halves and its owed-beat count. The
-       core side sees a synchronized flag, flushes its FIFO halves,
-       abandons the picture in flight (its remaining output words and
-       reconstruction beats are lost) and waits for a new PICTURE packet.
-       Queued MACROBLOCK packets of the abandoned picture are dropped.
+       core side sees a synchronized flag two or three ``core_clk`` edges
+       after the fall, flushes its FIFO halves and abandons the picture in
+       flight (its remaining output words and reconstruction beats are
+       lost). A picture is in flight from the start of its first
+       macroblock, two ``core_clk`` cycles after its first MACROBLOCK
+       packet is taken, until its last word has left. Queued and later
+       MACROBLOCK packets of the abandoned picture are dropped, and the
+       block waits for a new PICTURE packet. From the flag until the
+       reset ends no macroblock starts. A picture that has not started is
+       kept with its MACROBLOCK packets and is processed in full after the
+       reset. So a PICTURE taken after the fall is never lost, and a
+       picture is abandoned if its first MACROBLOCK packet was taken
+       before the fall and kept if that packet was taken at the second
+       edge after the fall or later. At the first edge after the fall,
+       either can happen.
        A coefficient word already on ``coef_data`` stays until the VLC
        takes it. If the abandoned picture had a packet open, its header
        sent and its last word not, the block then sends one abort word
@@ -398,9 +416,22 @@ Where two requests meet
 Throughput and latency
 ----------------------
 
-In B pictures with two references, the block takes at most 2,800
-``core_clk`` cycles a macroblock in steady state within a row, with the
-frame store answering each request within 200 ``fs_clk`` cycles and
-``coef_ready`` high. In P pictures, the last coefficient word of a
-macroblock leaves at most 11,200 cycles after its last current-picture
-fill beat.
+A frame store answers each request within 200 ``fs_clk`` cycles when it
+takes every request and reconstruction beat in the cycle in which it is
+offered, offers the first beat of a request no later than 200 ``fs_clk``
+cycles after taking it or, while the beats of the request before are still
+going out, in the cycle after the last of them, and offers the other beats
+one a cycle.
+
+In B pictures with two references, the VLC takes the header words of
+successive macroblocks at most 2,800 ``core_clk`` cycles apart wherever
+the later one has a macroblock column of 1 to width - 3, with the frame
+store answering each request within 200 ``fs_clk`` cycles and
+``coef_ready`` high. In P pictures, with the frame store answering each
+request within 200 ``fs_clk`` cycles and ``coef_ready`` high, the last
+coefficient word of a macroblock leaves at most 11,200 cycles after its
+last current-picture fill beat. A live source sends the MACROBLOCK packets
+of a row once the row is in the frame store. A macroblock never waits for
+the MACROBLOCK packet of a later one. The latency has no bound while the
+frame store holds back an answer, because fill requests are answered in
+order.

@@ -147,19 +147,26 @@ Runs
      - R4, R5, R6
    * - ``lowdelay``
      - P 4x2
-     - P-picture traffic; prints ``FIGURE mb_latency``
+     - P-picture traffic from a live source, which offers the MACROBLOCK
+       packets of row r only 11,652 cycles x (r + 1) after the PICTURE
+       packet, one row time at 25 frames/s (``+row_cycles=11652``);
+       prints ``FIGURE mb_latency``
      - 200, none
      - 
    * - ``intra``
      - I 3x2
-     - intra coding, ``intra_dc_precision`` 2, quantiser_scale_code 1 to 31
+     - intra coding, ``intra_dc_precision`` 2, quantiser_scale_code 1 to
+       31; the MACROBLOCK packet of macroblock m offered only once the last
+       word of macroblock m - 2 has been taken (``+mb_lag=2``)
      - 40, none
      - 
    * - ``matrix``
      - I 2x2, P 2x2
      - non-default matrices with weights from 1 to 255, reload between
        pictures while the first is in flight, level saturation, packets with
-       unknown opcodes
+       unknown opcodes; each MACROBLOCK packet offered only once the last
+       word of the macroblock before has been taken (``+mb_lag=1``), as a
+       rate control does
      - 40, none
      - 
    * - ``qscale``
@@ -167,7 +174,8 @@ Runs
      - a new quantiser_scale_code on every macroblock, both ``q_scale_type``
        values, ``intra_dc_precision`` 3, pictures of other sizes, command
        words with random gaps; an fs reset while the block is idle between
-       pictures (``+idle_reset=fs``)
+       pictures (``+idle_reset=fs``), with the next PICTURE packet offered
+       two cycles after the fall (``+resume_delay=2``)
      - 40, none
      - R18
    * - ``edges``
@@ -236,7 +244,10 @@ a strip while coefficient words and reconstruction beats are flowing. It is
 held for 20 cycles of its own clock, over the 8 cycles of the slower clock
 that the interface document asks for. The command driver drops the words of
 the abandoned picture that were not taken, and offers the next packet as
-the pin is released, so a transfer is attempted in the first cycle. After a
+the pin is released, so a transfer is attempted in the first cycle. In
+``qscale`` it offers the next packet two ``core_clk`` cycles after the fall
+instead, so the PICTURE packet is taken after the fall but before the core
+side's flush, and must come out whole after the reset. After a
 core reset the next packets reload the four matrices and start a new
 picture. An fs reset keeps the matrices, so none are reloaded.
 
@@ -306,17 +317,20 @@ from its last current-picture beat to its last word.
      - 2,320.9
      - 2,913 (2,800 design)
    * - ``full_lowdelay``
-     - P 45x3
+     - P 45x3, live source
      - ``mb_latency``
-     - 5,293
+     - 4,289
      - 11,200
 
 In the B picture the mid-row intervals stay at 2,287 at most, as in the
 workload run. The three intervals around each row change average 2,782 and
-reach 3,061, which adds 33 cycles to the average. The worst latency falls
-on the first macroblock of the second row, just after a row change. Both
-runs pass. The run record (Full picture at 720x576) gives the
-other figures and the run time.
+reach 3,061, which adds 33 cycles to the average. ``full_lowdelay`` is a
+live source at 25 frames/s, which offers the MACROBLOCK packets of each row
+131,085 cycles (45 x 2,913) after those of the row before
+(``+row_cycles``). Its worst latency falls on macroblock (7, 1), in the
+second row. Both runs pass on the RTL of release 1.3 (run record Release
+build of the sequencer mend). The run record Full picture at 720x576 gives
+the run time.
 
 Mutants
 -------

@@ -54,6 +54,7 @@ class Macroblock:
     mb_type: int
     quantiser_scale_code: int
     vectors: list = field(default_factory=list)
+    reference_vectors: list = field(default_factory=list)
     levels: list = field(default_factory=list)
     recon_luma: np.ndarray = None
     recon_cb: np.ndarray = None
@@ -313,6 +314,10 @@ def encode_picture(picture_type, current, references, quantiser_scales, matrices
                                           found[0][2], found[1][2])
 
             mb = Macroblock(mb_x, mb_y, mb_type, quantiser_scales[index])
+            if vector_forward is not None:
+                mb.reference_vectors.append((0, vector_forward))
+            if vector_backward is not None:
+                mb.reference_vectors.append((1, vector_backward))
             if mb_type in (FORWARD, INTERPOLATED):
                 mb.vectors.append((0, vector_forward))
             if mb_type in (BACKWARD, INTERPOLATED):
@@ -430,6 +435,6 @@ def expected_requests(picture_type, macroblocks, width, height):
         requests.append(request_word(0, 1, x // 2, y, 1, 16))
         requests.append(request_word(0, 2, x // 2, y, 1, 16))
         if picture_type != PICTURE_I:
-            for direction, vector in mb.vectors:
+            for direction, vector in mb.reference_vectors:
                 requests.extend(chroma_requests(direction, x, y, vector, width, height))
     return requests

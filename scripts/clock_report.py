@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -36,7 +37,21 @@ proc clock_arrivals {} {
 """
 
 database_path = sys.argv[1]
-spef_paths = dict(zip(CORNERS, sys.argv[2:4]))
+estimate = sys.argv[2:] == ["--estimate"]
+spef_paths = {} if estimate else dict(zip(CORNERS, sys.argv[2:]))
+
+# EXTRACTED PARASITICS
+# Stop without a SPEF for each corner, since skew on estimated parasitics is
+# not the extracted figure that the limits apply to. A database before
+# extraction is judged on estimates only when --estimate asks for them.
+if not estimate and len(sys.argv[2:]) != len(CORNERS):
+    print(f"FAIL needs an extracted SPEF for each of the {' and '.join(CORNERS)} corners, "
+          f"or --estimate, and was given {len(sys.argv[2:])}")
+    sys.exit(1)
+for corner, path in spef_paths.items():
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        print(f"FAIL {corner} SPEF {path} not found or empty")
+        sys.exit(1)
 
 tech = Tech()
 design = Design(tech)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/idle_power.sh [database.odb [parasitics.spef]]
+# Usage: scripts/idle_power.sh database.odb parasitics.spef|--estimate
 set -u
 cd "$(dirname "$0")/.."
 
@@ -7,17 +7,7 @@ LIMIT_PERCENT=15
 MINIMUM_ANNOTATED_PERCENT=95
 MINIMUM_EXTRACTED_PERCENT=99
 
-if [ $# -ge 1 ]; then
-  database=$1
-else
-  database=""
-  for stage in 6_final 8_route 7_grt 6_cts 5_place; do
-    if [ -f build/me_transform/$stage.odb ]; then
-      database=build/me_transform/$stage.odb
-      break
-    fi
-  done
-fi
+database=${1:-}
 spef=${2:-}
 stage=$(basename "$(dirname "$database")")-$(basename "$database" .odb)
 out=${IDLE_POWER_DIR:-build/idle_power/$stage}
@@ -34,16 +24,30 @@ fail() {
   exit 1
 }
 
+# PARASITICS
+# Stop without sign-off's extracted SPEF, since a ratio on estimated
+# parasitics is not the figure that the limit applies to. A database before
+# extraction is judged on estimates only when --estimate asks for them.
+case $spef in
+  --estimate)
+    parasitics=estimate ;;
+  "")
+    fail "no SPEF given, pass the extracted typical SPEF of a sign-off run, or --estimate" ;;
+  *)
+    [ -f "$spef" ] || fail "$spef not found"
+    [ -s "$spef" ] || fail "$spef is empty"
+    parasitics=$spef ;;
+esac
+
 # TOOLS AND INPUTS
 for tool in openroad yosys verilator python3 timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-[ -n "$database" ] || fail "no database in build/me_transform"
+[ -n "$database" ] || fail "no database given"
 for file in "$database" "$liberty" "$SETUP_DIR/layer_rc.tcl" tests/power/idle_power_tb.sv tests/scan/sg13g2_slgcp_1.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $bench; do
   [ -f "$file" ] || fail "$file not found"
 done
-[ -z "$spef" ] || [ -f "$spef" ] || fail "$spef not found"
 rm -rf "$out"
 mkdir -p "$out"
 start=$(date +%s)
@@ -118,7 +122,7 @@ for window in full idle; do
 done
 
 # POWER
-DATABASE=$database PARASITICS=$spef FULL_ACTIVITY=$out/full.saif IDLE_ACTIVITY=$out/idle.saif \
+DATABASE=$database PARASITICS=$parasitics FULL_ACTIVITY=$out/full.saif IDLE_ACTIVITY=$out/idle.saif \
   timeout 1200 openroad -no_init -exit -threads 4 scripts/idle_power.tcl > "$out/power.log" 2>&1
 power_status=$?
 [ $power_status -eq 124 ] && fail "power analysis timed out"

@@ -1,5 +1,9 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set database $::env(DATABASE)
+set spef $::env(PARASITICS)
+if {$spef ne "estimate" && (![file isfile $spef] || [file size $spef] == 0)} {
+  error "SPEF '$spef' not found or empty, PARASITICS takes a SPEF or estimate"
+}
 
 # VIEWS AT THE TYPICAL CORNER
 read_db $database
@@ -27,17 +31,10 @@ if {$::clock_tree_built} {
 source constraints/me_transform_func.sdc
 
 # PARASITICS
-set spef [file rootname $database].spef
-if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ne ""} {
-  set spef $::env(PARASITICS)
-  if {![file exists $spef]} {
-    error "$spef not found"
-  }
-}
 source $::env(SETUP_DIR)/layer_rc.tcl
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
 set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
-if {[file exists $spef]} {
+if {$spef ne "estimate"} {
   read_spef $spef
   puts "parasitics from $spef"
 

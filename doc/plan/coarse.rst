@@ -5,7 +5,7 @@ Coarse search
 smallest 8x8 decimated SAD under the rules of the normative section. It
 holds ``PE_COUNT`` (P) ``coarse_pe`` instances in one systolic row, a row
 buffer filled from both DEC ports, and one serial minimum select. P is 24 to
-40 and the build uses 32. The unit runs on its gated clock from the top, and
+40 and the build uses 24. The unit runs on its gated clock from the top, and
 its own clock gates close the array during a stop and every row buffer word
 between writes.
 
@@ -23,6 +23,14 @@ Ports
      - in
      - 1
      - gated core clock, asynchronous reset
+   * - ``free_clk``
+     - in
+     - 1
+     - ``core_clk`` ahead of the unit gate, for the unit's own clock gates
+   * - ``unit_enable``
+     - in
+     - 1
+     - enable of the unit gate, folded into the unit's own gates
    * - ``scan_en``
      - in
      - 1
@@ -38,7 +46,7 @@ Ports
    * - ``busy``
      - out
      - 1
-     - high from the cycle after ``start`` until ``done``
+     - high from the cycle after ``start`` to the cycle before ``done``
    * - ``width_mb``, ``height_mb``, ``mb_x``, ``mb_y``
      - in
      - 6 each
@@ -204,12 +212,13 @@ coarse search only and is never refused.
 Cycle budget
 ~~~~~~~~~~~~
 
-A search takes 64 cycles a pass, plus the stops of loads over 14 words,
-plus about 17 cycles of start-up and the drain of the last pass. The table
-gives the passes and the largest load of a B search, the stops, and this
-estimate. At P = 24, 32, 35 and 40 the unit test measured 2,273, 1,714,
-1,768 and 1,555 cycles for a B search and 1,177, 882, 907 and 819 for a P
-search without refusals.
+A search is counted from the edge that samples ``start`` to the edge that
+samples ``done`` high. It takes 64 cycles a pass, plus the stops of loads
+over 14 words, plus about 17 cycles of start-up and the drain of the last
+pass. The table gives the passes and the largest load of a B search, the
+stops, and this estimate. At P = 24, 32, 35 and 40 the unit test measured
+2,273, 1,714, 1,768 and 1,555 cycles for a B search and 1,177, 882, 907
+and 819 for a P search without refusals.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +227,8 @@ search without refusals.
      - passes (B)
      - largest load (words)
      - stop cycles (B)
-     - B search (cycles)
-     - P search (cycles)
+     - B search, estimate (cycles)
+     - P search, estimate (cycles)
    * - 24
      - 35
      - 12

@@ -60,6 +60,12 @@ MACROBLOCK packets beyond width x height of the picture, or arriving with no
 picture active, are dropped. A controller that keeps sending the packets of
 an abandoned picture after an fs reset therefore cannot block the port.
 
+A flush (``core_flush``, after an fs reset) drops the picture only when
+``mb_sequencer`` reports ``picture_started``, which it sets at the first
+slot of the picture. A picture still waiting for its first slot keeps its
+parameters, its queue and its later MACROBLOCK packets, whether its PICTURE
+packet came before the flush or in the flush cycle.
+
 Registers
 ~~~~~~~~~
 
@@ -69,7 +75,7 @@ Registers
    * - register
      - bits
      - reset
-     - cleared by a flush
+     - cleared when a flush drops the picture
    * - ``picture_type``, ``width_mb``, ``height_mb``,
        ``intra_dc_precision``, ``q_scale_type``
      - 2, 6, 6, 2, 1
@@ -116,18 +122,22 @@ In a slot the sequencer starts, where the stage holds a macroblock:
 
 The slot ends when every unit started in it has reported ``done`` and the
 header has been taken. Then all four stages move on together, and the next
-macroblock is loaded into F. Loading F pops the quantiser scale queue, so
-the pipeline waits for each macroblock's MACROBLOCK packet before fetching
-it. I pictures start neither the coarse search nor the refine and fetch no
+macroblock is loaded into F. Loading F pops the quantiser scale queue. If no
+MACROBLOCK packet waits when the next slot is planned and C, R or T holds a
+macroblock, that slot starts with F empty, so the macroblocks already in the
+pipeline never wait for a later packet. Only with every stage empty does the
+sequencer wait for the packet. No slot starts while ``fs_running`` (the
+core side's view of the fs reset) is low. I pictures start neither the coarse search nor the refine and fetch no
 strips. Their macroblocks pass through C and R empty-handed and reach the
 transform with type 0 and zero vectors. Every slot index is taken from the
 macroblock index, so CUR slot k mod 4 is written during slot k-1 and read
 by the refine in slot k+1 and the transform in slot k+2, and PRED slot k
 mod 2 is written in slot k+1 and read in slot k+2.
 
-A picture of N macroblocks takes N + 3 slots: one to fetch macroblock 0,
-then N slots with a coarse search, and two to drain the refine and the
-transform.
+A picture of N macroblocks takes N + 3 slots when each MACROBLOCK packet
+waits in the queue as its slot is planned: one to fetch macroblock 0, then
+N slots with a coarse search, and two to drain the refine and the
+transform. Every slot that starts with F empty adds one.
 
 Timeline of one steady-state slot (B picture, mid-row). Cycle 0 is the
 cycle after the last ``done`` of slot k-1.
@@ -143,7 +153,8 @@ cycle after the last ``done`` of slot k-1.
      - stages advance
    * - 1
      - PLAN
-     - quantiser scale code of k+1 popped into F
+     - quantiser scale code of k+1 popped into F, or F left empty if no
+       packet waits
    * - 2
      - PLAN
      - active flags and fill enables registered, so the clock gates of the
@@ -275,10 +286,17 @@ Resets
      - everything cleared, ``cmd_ready`` low
      - idle, every stage empty
      - everything cleared, ``coef_valid`` low
-   * - core flush (fs reset)
+   * - core flush (fs reset), picture started
      - picture inactive, queue emptied, further MACROBLOCK packets of the
-       picture dropped; a PICTURE taken in the flush cycle is abandoned too
+       picture dropped
      - idle, every stage empty, ``abandon`` pulses for one cycle
+     - waiting header and packet dropped; a word already on the port stays
+       until it is taken, then an abort word follows if a packet was open
+   * - core flush (fs reset), no picture started
+     - picture parameters, queue and expected packets kept, including a
+       PICTURE taken in the flush cycle
+     - state and stages kept, no slot starts until ``fs_running`` is high
+       again, ``abandon`` pulses for one cycle
      - waiting header and packet dropped; a word already on the port stays
        until it is taken, then an abort word follows if a packet was open
 
@@ -287,9 +305,9 @@ resets them, through a second ``reset_sync`` in the top
 (``u_unit_reset_sync``, input ``core_rst_n`` and not ``abandon``), which
 asserts at once and releases two cycles later. In test mode the pin drives
 that reset directly. ``window_fill`` also sees the flush pulse itself, one
-cycle earlier, in step with the FIFO flush of ``fs_interface``. A new picture
-needs a PICTURE and a MACROBLOCK packet before its first start, at least
-eight cycles after the flush, so it never meets a unit still in reset.
+cycle earlier, in step with the FIFO flush of ``fs_interface``. A kept or
+new picture starts only once ``fs_running`` is high again, after the fs
+reset has ended, so it never meets a unit still in reset.
 
 The MATRIX load in progress is not affected by a flush, and the WQM contents
 survive both resets.

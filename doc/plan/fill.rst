@@ -202,9 +202,11 @@ fs-only reset:
    ``core_fill_data`` register, and holds ``core_req_ready`` and
    ``core_recon_ready`` low.
 #. One edge later ``core_flush`` pulses for one cycle. ``window_fill``
-   abandons its slot, and ``mb_sequencer`` abandons the picture. The beats
-   of the abandoned picture still in ``reconstruct`` are lost with the unit
-   reset, and the next picture's first beat carries ``recon_first``.
+   abandons its slot, and ``mb_sequencer`` abandons the picture if its
+   first slot has started. The beats of the abandoned picture still in
+   ``reconstruct`` are lost with the unit reset, and the next picture's
+   first beat carries ``recon_first``. While ``fs_active`` is low,
+   ``mb_sequencer`` starts no slot.
 #. After ``fs_reset_n`` rises, ``fs_active`` rises again and the FIFOs
    work from empty.
 

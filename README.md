@@ -200,7 +200,9 @@ from `$PDK_ROOT/ihp-sg13g2`.
   detailed route, an ECO on the routed database, fill and GDS. Each stage
   saves a database under `build/me_transform/` and reruns only when the
   content of its inputs changes. `make signoff` then runs the sign-off
-  command and every own check, each with its failing case.
+  command and every own check, each with its failing case, and fails if
+  the command or any check failed. The clock and idle-power checks fail
+  when the command left no extracted SPEF.
 - `make views` writes the hand-off views (GDS, LEF, Liberty at slow and
   fast, netlist, SPEF at slow and fast, SDC by mode) into `build/views`,
   and `make check-views` holds them to the final database.
