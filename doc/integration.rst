@@ -186,8 +186,7 @@ the specification is shared out. The block takes 0.5% of the supply and
 the chip keeps 2.0% for its grid, from the pads to the TopMetal2 straps
 over the block. With the feed above the block's own drop is 0.128% at
 78.5 mW (sign-off workload, run 18), so its share leaves room for nearly
-four times that current. The block's sign-off still holds the block alone
-to 2.5%, which is the specification's limit for the whole path.
+four times that current. The block's sign-off holds it to its 0.5%.
 
 Clocks and resets
 -----------------

@@ -16,8 +16,9 @@ me_transform). This document gives the macroblock pipeline, the units, the
 memories, the floorplan and the clocking, and derives the main sizes.
 
 The block is one flat level on IHP SG13G2. A hierarchy would only add
-abstracts and split the IR-drop budget, so the whole 2.5% static drop
-belongs to this level, and flat timing across a hierarchy does not apply.
+abstracts and split the IR-drop budget further, and flat timing across a
+hierarchy does not apply. The block's drop adds to that of the chip's grid,
+so the block takes 0.5% of the 2.5% static drop and the chip keeps 2.0%.
 
 Macroblock period
 -----------------
