@@ -338,11 +338,23 @@ The bench checks:
   the others, with a header and with a last word held on the port at the
   flush, the output gate open while an abort word is due, and the next
   picture's first header held behind the abort word,
-- back-pressure held across the end of a picture into idle.
+- back-pressure held across the end of a picture into idle,
+- MACROBLOCK packets offered only after the last word of the macroblock one,
+  two or three places earlier, with every picture completed and every word
+  checked,
+- a PICTURE taken in each cycle from eight before a flush to three after
+  it, the flush cycle and the cycles with ``fs_running`` low included,
+  abandoned only if its first slot had started and otherwise processed in
+  full with the MACROBLOCK packets taken before, during and after the flush,
+  and ``picture_started`` against the bench's own model,
+- a flush that cuts the last words of a finished picture and keeps the next
+  one, which has not started,
+- that no start pulse comes from a slot launched while ``fs_running`` is
+  low, and that ``abandon`` follows every flush by one cycle.
 
 The pictures cover I, P and B (including an I picture after a B picture),
 widths of one to five macroblocks, unknown opcodes between packets, and two
-matrix loads. A run takes about a second, and seeds 1 to 30 pass.
+matrix loads. A run takes about three seconds, and seeds 1 to 30 pass.
 
 Eighteen hand-made faults in the three units were each run once, and
 seventeen fail the bench. The one that passes lets a slot end without
@@ -355,6 +367,10 @@ and ``abort_pending`` left out of ``busy``. The two that pass remove the
 hold on the word source and on ``level_ready`` while the abort waits. The
 abort word already goes ahead of the skid register, and a new header could
 only be lost if it arrived in the one cycle in which the abort waits for a
-free port, which needs a new picture. The stage models stand in for the
+free port, which needs a new picture. Eleven more faults in the launch and
+flush logic were each run once, and all fail the bench. One of them, which
+sets ``picture_started`` a cycle late, is caught only by the comparison
+with the bench's model, since that cycle can never meet a flush. The stage
+models stand in for the
 real units, so this bench says nothing about their timing or about the
 wiring of the top.

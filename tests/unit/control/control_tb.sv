@@ -2,13 +2,14 @@
 `timescale 1ns/1ps
 module control_tb;
 
-  localparam int MAX_PICTURES = 16;
+  localparam int MAX_PICTURES = 64;
   localparam int MAX_MACROBLOCKS = 64;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic core_flush = 1'b0;
+  logic fs_running = 1'b0;
   logic unit_rst_n;
 
   always #5 clk = ~clk;
@@ -30,6 +31,7 @@ module control_tb;
   wire [1:0]  intra_dc_precision;
   wire        q_scale_type;
   wire        picture_done;
+  wire        picture_started;
   wire        qscale_valid;
   wire        qscale_ready;
   wire [4:0]  quantiser_scale_code;
@@ -151,6 +153,7 @@ module control_tb;
     .q_scale_type         (q_scale_type),
     .picture_done         (picture_done),
     .core_flush           (core_flush),
+    .picture_started      (picture_started),
     .qscale_valid         (qscale_valid),
     .qscale_ready         (qscale_ready),
     .quantiser_scale_code (quantiser_scale_code),
@@ -169,6 +172,8 @@ module control_tb;
     .height_mb                      (height_mb),
     .picture_done                   (picture_done),
     .core_flush                     (core_flush),
+    .fs_running                     (fs_running),
+    .picture_started                (picture_started),
     .abandon                        (abandon),
     .num_refs                       (num_refs),
     .emit_recon                     (emit_recon),
@@ -344,7 +349,34 @@ module control_tb;
   logic [31:0] expected_wqm [256];
   logic [31:0] wqm_contents [256];
 
+  // PICTURE START MODEL
+  // A picture starts in the first cycle with fs_running high after its first
+  // macroblock reached stage F, and stops with picture_done. A flush drops a
+  // picture only once it has started.
+  integer cycle = 0;
+  integer picture_cycle = 0;
+  integer flush_cycle = 0;
+  integer flush_target = 0;
+  logic   current_finished = 1'b1;
+  logic   first_loaded = 1'b0;
+  logic   expected_started = 1'b0;
+  logic   started_now;
+  logic   drop;
+  integer started_mismatches = 0;
+
   always @(posedge clk) begin
+    started_now = expected_started && !picture_done;
+    drop = core_flush && started_now;
+    if (rst_n && picture_started !== started_now) begin
+      if (started_mismatches == 0) begin
+        fail($sformatf("picture_started is %b, expected %b for picture %0d", picture_started, started_now, current));
+      end
+      started_mismatches = started_mismatches + 1;
+    end
+    if (drop) begin
+      picture_abandoned[current] = 1'b1;
+    end
+
     if (cmd_valid && cmd_ready) begin
       if (matrix_words > 0) begin
         expected_wqm[{expected_matrix, 6'(64 - matrix_words)}] = cmd_data;
@@ -360,7 +392,9 @@ module control_tb;
             picture_kind[current] = cmd_data[27:26];
             picture_width[current] = cmd_data[25:20];
             picture_height[current] = cmd_data[19:14];
-            picture_abandoned[current] = core_flush;
+            picture_abandoned[current] = 1'b0;
+            picture_cycle = cycle;
+            current_finished = 1'b0;
             received_macroblocks = 0;
             transforms_left = cmd_data[25:20] * cmd_data[19:14];
             for (int i = 0; i < MAX_MACROBLOCKS; i++) begin
@@ -380,7 +414,7 @@ module control_tb;
             matrix_words = 64;
           end
           4'd3: begin
-            if (current >= 0 && !picture_abandoned[current] && !core_flush
+            if (current >= 0 && !picture_abandoned[current] && !drop
                 && received_macroblocks < picture_width[current] * picture_height[current]) begin
               picture_qscale[current][received_macroblocks] = cmd_data[4:0];
               received_macroblocks = received_macroblocks + 1;
@@ -391,9 +425,26 @@ module control_tb;
         endcase
       end
     end
-    if (core_flush && current >= 0) begin
-      picture_abandoned[current] = 1'b1;
+
+    // Every flush cuts the output of the pictures before the one it keeps
+    if (core_flush) begin
+      flush_cycle = cycle;
+      flush_target = drop || current_finished ? current + 1 : current;
     end
+
+    if (drop) begin
+      expected_started = 1'b0;
+      first_loaded = 1'b0;
+      current_finished = 1'b1;
+    end else if (picture_done) begin
+      expected_started = 1'b0;
+      first_loaded = 1'b0;
+      current_finished = 1'b1;
+    end else begin
+      if (first_loaded && fs_running) expected_started = 1'b1;
+      if (qscale_valid && qscale_ready) first_loaded = 1'b1;
+    end
+    cycle = cycle + 1;
   end
 
   // WQM MODEL
@@ -444,6 +495,21 @@ module control_tb;
     if ((coarse_running || refine_running || transform_running) && !fill_clock_enable) begin
       fail("window fill gate closed while a stage uses its arbiters");
     end
+  end
+
+  // NO SLOT DURING FS RESET
+  // Starts follow their launch by two cycles, so a slot launched just before
+  // the fall of fs_running still pulses them, and the flush then drops it.
+  logic fs_running_before = 1'b0;
+  logic fs_running_at_launch = 1'b0;
+
+  always @(posedge clk) begin
+    if ((fill_start || coarse_start || refine_start || transform_start) && !fs_running_at_launch) begin
+      fail($sformatf("start pulse (fill %b coarse %b refine %b transform %b) from a slot launched with fs_running low",
+                     fill_start, coarse_start, refine_start, transform_start));
+    end
+    fs_running_at_launch <= fs_running_before;
+    fs_running_before <= fs_running;
   end
 
   // FILL MODEL
@@ -672,6 +738,7 @@ module control_tb;
   logic       leftover = 1'b0;
   logic       abort_due = 1'b0;
   integer     aborts = 0;
+  logic       flush_before = 1'b0;
 
   function automatic [32:0] expected_word(input integer picture, input integer index, input integer word);
     logic [1:0]  kind;
@@ -702,6 +769,14 @@ module control_tb;
     packet_words = 257 + (kind == 2'd3 ? 2 : kind == 2'd0 ? 0 : 1);
   endfunction
 
+  task automatic cut_output();
+    if (out_picture < flush_target) begin
+      out_picture = flush_target;
+      out_index = 0;
+      out_word = 0;
+    end
+  endtask
+
   task automatic next_output_picture();
     out_picture = out_picture + 1;
     out_index = 0;
@@ -712,6 +787,8 @@ module control_tb;
   endtask
 
   always @(posedge clk) begin
+    if (rst_n && abandon !== flush_before) fail("abandon does not follow core_flush by one cycle");
+    flush_before <= core_flush;
     if (held_valid && !coef_valid) fail("coef_valid fell without a transfer");
     if (held_valid && coef_data != held_data) fail("coef_data changed while waiting");
     if (abort_due && !output_clock_enable) fail("output gate closed with an abort word due");
@@ -733,7 +810,7 @@ module control_tb;
       out_word = out_word + 1;
       if (leftover) begin
         leftover = 1'b0;
-        next_output_picture();
+        cut_output();
       end else if (out_word == packet_words(out_picture, out_index)) begin
         out_word = 0;
         out_index = out_index + 1;
@@ -752,14 +829,35 @@ module control_tb;
         abort_due = !coef_last;
       end else begin
         abort_due = out_word != 0;
-        if (out_picture < accepted_pictures && (out_index != 0 || out_word != 0 || picture_abandoned[out_picture])) begin
-          next_output_picture();
-        end
+        cut_output();
       end
     end
     held_valid <= coef_valid && !coef_ready;
     held_data <= coef_data;
   end
+
+  // FS RESET
+  // fs_running falls one cycle ahead of core_flush, as the synchronizer and
+  // edge register of fs_interface give them, and stays low for at least the
+  // 8 fs_clk cycles of the shortest reset.
+  integer fs_low_left = 0;
+
+  always @(negedge clk) begin
+    if (fs_low_left > 0) begin
+      fs_low_left = fs_low_left - 1;
+      if (fs_low_left == 0) fs_running = 1'b1;
+    end
+  end
+
+  task automatic fs_reset();
+    while (!fs_running) @(negedge clk);
+    fs_running = 1'b0;
+    fs_low_left = $urandom_range(10, 60);
+    @(negedge clk);
+    core_flush = 1'b1;
+    @(negedge clk);
+    core_flush = 1'b0;
+  endtask
 
   // COMMAND DRIVER
   integer gap_max = 3;
@@ -784,6 +882,55 @@ module control_tb;
     for (int i = 0; i < width * height; i++) begin
       if ($urandom_range(0, 9) == 0) send({4'd9, 28'h5a5a5a5});
       send({4'd3, 23'd0, 5'($urandom_range(1, 31))});
+    end
+  endtask
+
+  // The packet of macroblock i waits for the last word of macroblock i - lag,
+  // as a rate control that sets each code from the bits already sent
+  task automatic send_picture_lagged(input integer kind, input integer width, input integer height, input integer lag);
+    integer number;
+    integer guard;
+    send({4'd1, 2'(kind), 6'(width), 6'(height), 2'd1, 1'b1, 11'd0});
+    number = accepted_pictures - 1;
+    for (int i = 0; i < width * height; i++) begin
+      guard = 0;
+      while (i >= lag && (out_picture < number || (out_picture == number && out_index <= i - lag)) && guard < 50000) begin
+        @(negedge clk);
+        guard = guard + 1;
+      end
+      if (guard == 50000) begin
+        fail($sformatf("picture %0d macroblock %0d never left ahead of the MACROBLOCK packet of macroblock %0d", number, i - lag, i));
+        // Drop the stuck picture so that the later cases still run
+        fs_reset();
+        break;
+      end
+      send({4'd3, 23'd0, 5'($urandom_range(1, 31))});
+    end
+  endtask
+
+  // The PICTURE packet of a 2x2 picture is taken offset cycles after the flush
+  // (ahead of it when negative), and its MACROBLOCK packets follow at once.
+  task automatic picture_near_flush(input integer offset, input integer kind);
+    fork
+      begin
+        repeat (offset > 0 ? offset : 0) @(negedge clk);
+        cmd_valid = 1'b1;
+        cmd_data = {4'd1, 2'(kind), 6'd2, 6'd2, 2'd1, 1'b1, 11'd0};
+        @(posedge clk);
+        while (!cmd_ready) @(posedge clk);
+        @(negedge clk);
+        cmd_valid = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          send({4'd3, 23'd0, 5'($urandom_range(1, 31))});
+        end
+      end
+      begin
+        repeat (offset < 0 ? -offset : 0) @(negedge clk);
+        fs_reset();
+      end
+    join
+    if (picture_cycle - flush_cycle != offset) begin
+      fail($sformatf("PICTURE taken %0d cycles after the flush, planned %0d", picture_cycle - flush_cycle, offset));
     end
   endtask
 
@@ -816,9 +963,11 @@ module control_tb;
   endtask
 
   // BACK-PRESSURE
-  // Mode 3 holds a header, or a last word, on the port once it appears.
+  // Mode 3 holds a header, or a last word, on the port once it appears. Mode 4
+  // stops the port from the cycle in which the packer takes a last level.
   integer ready_mode = 0;
   logic   stop_at_last = 1'b0;
+  logic   last_level_seen = 1'b0;
   wire    stop_word = coef_valid && (stop_at_last ? coef_last : coef_data[31:30] == 2'd0);
 
   always @(negedge clk) begin
@@ -826,6 +975,10 @@ module control_tb;
       0: coef_ready = 1'b1;
       1: coef_ready = $urandom_range(0, 3) != 0;
       3: coef_ready = !stop_word;
+      4: begin
+        if (level_valid && level_ready && level_last) last_level_seen = 1'b1;
+        coef_ready = !last_level_seen;
+      end
       default: coef_ready = 1'b0;
     endcase
   end
@@ -833,13 +986,16 @@ module control_tb;
   // WATCHDOG
   initial begin
     #20_000_000;
-    $display("ERROR watchdog");
+    $display("ERROR watchdog: output at picture %0d of %0d, command port valid %b ready %b", out_picture, accepted_pictures,
+             cmd_valid, cmd_ready);
     $display("CONTROL FAIL");
     $finish;
   end
 
   // SEQUENCE
   integer seed = 1;
+  integer kept_near_flush = 0;
+  integer abandoned_near_flush = 0;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -850,6 +1006,8 @@ module control_tb;
     end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    fs_running = 1'b1;
 
     // Matrix and pictures back to back
     send_matrix(1);
@@ -874,9 +1032,7 @@ module control_tb;
         repeat ($urandom_range(1500, 2500)) @(negedge clk);
         ready_mode = 2;
         repeat (40) @(negedge clk);
-        core_flush = 1'b1;
-        @(negedge clk);
-        core_flush = 1'b0;
+        fs_reset();
         repeat (10) @(negedge clk);
         ready_mode = 1;
       end
@@ -886,17 +1042,15 @@ module control_tb;
     wait_drained();
     if (errors == 0) $display("flush in mid-picture: done");
 
-    // Flush with the next PICTURE waiting at the port, which then starts
-    // while the sequencer recovers
+    // Flush with the next PICTURE waiting at the port, which is then taken
+    // during the fs reset and starts after it
     send_picture(3, 3, 2);
     fork
       send_picture(2, 2, 2);
       begin
         repeat (200) @(negedge clk);
         if (!cmd_valid || cmd_ready || cmd_data[31:28] != 4'd1) fail("next PICTURE is not held at the port");
-        core_flush = 1'b1;
-        @(negedge clk);
-        core_flush = 1'b0;
+        fs_reset();
       end
     join
     wait_drained();
@@ -914,9 +1068,7 @@ module control_tb;
           while (!stop_word) @(negedge clk);
           repeat ($urandom_range(1, 30)) @(negedge clk);
           ready_mode = 2;
-          core_flush = 1'b1;
-          @(negedge clk);
-          core_flush = 1'b0;
+          fs_reset();
         end
       join
       send_picture(1, 2, 1);
@@ -936,6 +1088,57 @@ module control_tb;
     ready_mode = 0;
     wait_drained();
     if (errors == 0) $display("back-pressure into idle: done");
+
+    // MACROBLOCK packets paced by the output
+    ready_mode = 1;
+    send_picture_lagged(3, 3, 2, 1);
+    send_picture_lagged(1, 4, 2, 2);
+    send_picture_lagged(2, 2, 3, 3);
+    wait_drained();
+    if (errors == 0) $display("MACROBLOCK packets behind the output: done");
+
+    // PICTURE taken from eight cycles before the flush to three after it, first
+    // in rising order with back-to-back MACROBLOCK packets, so that a kept
+    // picture follows an abandoned one, then falling with gaps
+    for (int pass = 0; pass < 2; pass++) begin
+      gap_max = 2 * pass;
+      for (int step = 0; step < 12; step++) begin
+        int offset;
+        offset = pass == 0 ? step - 8 : 3 - step;
+        while (!fs_running || !current_finished) @(negedge clk);
+        repeat (4) @(negedge clk);
+        picture_near_flush(offset, 1 + (offset + 8) % 3);
+        wait_drained();
+        if (picture_abandoned[accepted_pictures - 1]) begin
+          abandoned_near_flush = abandoned_near_flush + 1;
+          $display("PICTURE %0d cycles after the flush: abandoned", offset);
+        end else begin
+          kept_near_flush = kept_near_flush + 1;
+          $display("PICTURE %0d cycles after the flush: kept", offset);
+        end
+      end
+    end
+    gap_max = 3;
+    if (kept_near_flush == 0 || abandoned_near_flush == 0) begin
+      fail($sformatf("around the flush %0d pictures were processed and %0d abandoned, both are needed", kept_near_flush, abandoned_near_flush));
+    end
+    if (errors == 0) $display("PICTURE around an fs reset: done");
+
+    // Flush between pictures with the last words of the earlier one still at
+    // the port. They are cut, and the next picture, not yet started, is kept.
+    for (int round = 0; round < 3; round++) begin
+      last_level_seen = 1'b0;
+      ready_mode = 4;
+      send_picture(1 + round, 1, 1);
+      while (!current_finished) @(negedge clk);
+      if (!coef_valid) fail("no word of the finished picture waits at the port");
+      picture_near_flush(-2, 3 - round);
+      if (picture_abandoned[accepted_pictures - 1]) fail("picture after a finished one abandoned by the flush");
+      repeat (10) @(negedge clk);
+      ready_mode = 1;
+      wait_drained();
+    end
+    if (errors == 0) $display("flush with a finished picture at the port: done");
 
     // Idle
     repeat (20) @(posedge clk);
