@@ -352,10 +352,10 @@ equivalent is replaced by another draw.
      - bar
    * - all modules
      - 30
-     - 28
+     - 29
+     - 1
      - 2
-     - 2
-     - 93%
+     - 97%
      - 85%
    * - control logic
      - 20
@@ -365,8 +365,8 @@ equivalent is replaced by another draw.
      - 95%
      - 70%
 
-The RTL changes for ``recon_first`` and the abort word changed the draw.
-The prover runs out of time on its three survivors. We worked each of them
+The RTL changes for the slot launch and the fs flush changed the draw.
+The prover runs out of time on its two survivors. We worked each of them
 through against the specification, and none can change a port under any
 input, so stronger vectors or checks cannot catch them. They stay as
 weaknesses of the draw. The testbench is not changed for them, and it does
@@ -378,15 +378,6 @@ not look inside the design to find them.
    * - mutant
      - change
      - why no port sees it
-   * - 17
-     - ``rtl/mb_sequencer.sv`` line 526, ``refine_busy`` stuck at 0 in the
-       enable of the refine gate
-     - The refine's ``busy`` is high from the cycle after ``start`` until
-       ``done`` rises, and ``refine_active`` from the cycle before
-       ``start`` through the cycle of ``done``, so the busy term never
-       opens the gate by itself. After a flush, ``abandon`` holds the refine
-       in reset from the next cycle on. The term is there because every
-       gate follows the same rule.
    * - 25
      - ``rtl/sram_sp_512x64.sv`` line 12, ``A_MEN`` of WIN1 stuck at 1
      - ``window_fill`` raises ``write`` only together with the enable, so
@@ -419,6 +410,10 @@ What is not checked
   share one set of frame-store planes, and a reconstructed picture is not
   fed back as a reference.
 - Whether P pictures fetch from reference 1.
+- MACROBLOCK pacing (``+mb_lag``) across a reset that abandons a picture.
+  The command driver counts the abandoned macroblocks, which never leave,
+  so such a run stops on the watchdog whatever the design does. The pacing
+  is used only in runs without a reset in mid-picture.
 - The exact cycle at which a reset takes effect inside the synchronizers.
   The port rules are checked while the reset pin is low.
 
