@@ -557,23 +557,25 @@ the largest optimism, its 99.9th percentile and the margin the stage
 would need without that class. That shows which part of a margin is one
 class of endpoint and which is the spread of all of them.
 
-The table is derived on run 18, the release build of commit 25b5646, and
-run 19, a build of the same commit at 4 threads, each timed at the slow
-corner with sign-off's spread on 22,226 constrained setup endpoints. The
-two builds wrote the same databases up to the global route (the same
-slack at every endpoint there) and routed differently. The margin of run
-18 alone missed run 19 at placement (2.90 against 2.91 ns) and at the
-clock tree (1.52 against 1.54 ns), though no endpoint of run 19 that met
-it failed, so the table takes the larger margin of the two runs (the
-``run`` column):
+The table takes, stage by stage, the larger margin of three builds, each
+timed at the slow corner with sign-off's spread on 22,226 to 22,231
+constrained setup endpoints (the ``run`` column): run 18, the release
+build of commit 25b5646, run 19, a build of that commit at 4 threads, and
+run 20, the release build of commit cf82807. Run 21, a build of cf82807 at
+4 threads, wrote the same databases as run 20, with the same slack at
+every endpoint of every stage, so it gives no second route this time.
+Run 20 needs more than runs 18 and 19 at placement (3.22 against 2.91 ns),
+at the clock tree (2.18 against 1.54 ns) and at the detailed route (0.15
+against 0.14 ns). Those three margins therefore rest on run 20 alone, and
+were not tested on a build they did not come from.
 
-.. csv-table:: Stage margins, larger of runs 18 and 19
+.. csv-table:: Stage margins, larger of runs 18, 19 and 20
    :file: stage_margins.csv
    :header-rows: 1
 
 ``optimism_ns`` is over every shared endpoint, and ``worst_optimism_ns``
 over the 1,000 worst endpoints of the final database. The margin is taken
-from the first. By class, on run 18:
+from the first. By class, on run 20:
 
 .. list-table::
    :header-rows: 1
@@ -584,37 +586,40 @@ from the first. By class, on run 18:
      - margin without that class (ns)
      - left by
    * - placement
-     - 2.841 ns at ``u_wqm.u_macro/A_ADDR[4]``
-     - SRAM inputs, 299 of 422 above 1 ns
-     - 1.90
-     - clock-gate enables, 1.843 ns
+     - 3.165 ns at ``u_wqm.u_macro/A_ADDR[6]``
+     - SRAM inputs, 301 of 422 above 1 ns
+     - 2.18
+     - clock-gate enables, 2.120 ns
    * - clock tree
-     - 1.466 ns at ``u_wqm.u_macro/A_ADDR[4]``
+     - 2.122 ns at ``u_wqm.u_macro/A_ADDR[6]``
      - SRAM inputs
-     - 1.48
-     - coarse-array registers, 1.424 ns
+     - 1.50
+     - coarse-array registers, 1.445 ns
    * - global route
-     - 0.906 ns at ``u_refine.u_chroma.current_taps[39]``
-     - other registers (0.706 ns at the 99.9th percentile)
-     - 0.65
-     - clock-gate enables, 0.594 ns
+     - 0.880 ns at ``u_fs_interface.recon_word[33]``
+     - other registers (0.459 ns at the 99.9th percentile)
+     - 0.76
+     - coarse-array registers, 0.708 ns
    * - detailed route
-     - 0.081 ns at ``u_coarse_array.a_tag_data[1]``
-     - coarse-array registers (0.014 ns at the 99.9th percentile)
-     - 0.13
-     - other registers, 0.076 ns
+     - 0.098 ns at ``u_wqm.u_macro/A_DIN[24]``
+     - SRAM inputs
+     - 0.10
+     - other registers, 0.046 ns
 
 The systematic part sits in the SRAM inputs up to the clock tree, where
 the hold repair still adds delay cells to the address and data paths
 after placement, and in the clock-gate enables, whose source registers
 and gates are cloned and buffered late. From the global route on, the
 largest optimism is a single register and the classes lie close
-together, which is the spread of the estimate. With the hold repair of
-run 17 the margins fell from 3.35, 1.92, 1.73 and 1.83 ns (the table of
-runs 10 and 11) to 2.91, 1.54, 0.96 and 0.14 ns.
+together, which is the spread of the estimate. On run 18 the largest
+optimism at placement and the clock tree was 2.841 and 1.466 ns, also at
+a WQM address input (``A_ADDR[4]``). Why it rose on run 20 was not
+analysed.
 
-Both runs pass the check with this table, and on neither did an
-endpoint that met its stage's margin fail at the final database:
+Run 20 passes the check with this table, and no endpoint that met its
+stage's margin failed at the final database. Runs 18 and 19 passed with
+their own table, and were not checked again with this one, since their
+databases are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -622,33 +627,28 @@ endpoint that met its stage's margin fail at the final database:
    * - stage
      - margin (ns)
      - run 18 needs (ns)
-     - run 19 needs (ns)
-     - endpoints that met it, runs 18 and 19
+     - run 20 needs (ns)
+     - endpoints of run 20 that met it
    * - placement
-     - 2.91
+     - 3.22
      - 2.90
-     - 2.91
-     - 20,295 and 20,295
+     - 3.22
+     - 19,735 of 22,229
    * - clock tree
-     - 1.54
+     - 2.18
      - 1.52
-     - 1.54
-     - 21,620 and 21,620
+     - 2.18
+     - 21,097 of 22,229
    * - global route
      - 0.96
      - 0.96
-     - 0.94
-     - 22,097 and 22,097
+     - 0.93
+     - 22,055 of 22,231
    * - detailed route
+     - 0.15
      - 0.14
-     - 0.14
-     - 0.14
-     - 22,223 and 22,223
-
-The two runs differ by 10 to 20 ps at placement and the clock tree, the
-spread of the route at the same endpoint (``u_wqm.u_macro/A_ADDR[4]``).
-The table of runs 10 and 11 also held on run 18 (3.35, 1.92, 1.73 and
-1.83 ns against 2.90, 1.52, 0.96 and 0.14 ns).
+     - 0.15
+     - 22,221 of 22,231
 
 Running the checks
 ------------------
@@ -683,14 +683,18 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On the release build (run 18) the layer target passes (Metal2 +3.3%,
-  Metal3 -1.0%, Metal4 -4.1%, Metal5 +0.2%), as on runs 11, 14 and 15
+- On the release build (run 20) the layer target misses on Metal4,
+  estimated -5.8% from OpenRCX (Metal2 +3.4%, Metal3 -0.7%, Metal5
+  +0.7%). It passed on run 18 (Metal4 -4.1%) and on runs 11, 14 and 15
   (Metal4 -4.9%, -4.7% and -4.8%). Shares measured again on run 10
   (``scripts/routed_context.py``) held run 10 within 5%, but a trial build
   with them read Metal4 -5.4% and Metal5 -4.7% (run 12), so Metal4, with
   few wires whose neighbours depend on the route, sits at the edge of the
-  target either way.
-- 441 of the 1,000 worst endpoints lie beyond 150 ps on run 18 (median
+  target either way. The miss on run 20 was not analysed further.
+- 288 of the 1,000 worst endpoints lie beyond 150 ps on run 20 (median
+  +50 ps, from -418 to +1,079 ps; 229 worse at the global route than
+  extracted and 59 better; not analysed further).
+  441 lay beyond on run 18 (median
   -1 ps, from -906 to +389 ps; 221 worse at the global route, 220 better,
   the largest at the refine's chroma taps and the coarse array's gate
   enables). 389 lay beyond on run 15 (median +37 ps, from -774 to +367

@@ -184,9 +184,9 @@ from the south die edge and ``VSS`` crossings 50 um north of them
 The static drops of the block and of the chip's grid add, so the 2.5% of
 the specification is shared out. The block takes 0.5% of the supply and
 the chip keeps 2.0% for its grid, from the pads to the TopMetal2 straps
-over the block. With the feed above the block's own drop is 0.128% at
-78.5 mW (sign-off workload, run 18), so its share leaves room for nearly
-four times that current. The block's sign-off holds it to its 0.5%.
+over the block. With the feed above the block's own drop is 0.145% at
+78.9 mW (sign-off workload, run 20), so its share leaves room for more
+than three times that current. The block's sign-off holds it to its 0.5%.
 
 Clocks and resets
 -----------------
@@ -195,7 +195,7 @@ Clocks and resets
 They are asynchronous to each other, and every crossing between them is
 inside the block. Each clock drives a root buffer beside its pin. The
 chip balances its own registers at the ports against the block's
-insertion delay, measured on the extracted release build (run 18 of the
+insertion delay, measured on the extracted release build (run 20 of the
 run table):
 
 .. list-table::
@@ -208,27 +208,27 @@ run table):
      - largest (ns)
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.689
-     - 1.970
-     - 2.222
+     - 1.692
+     - 1.890
+     - 2.139
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.749
-     - 0.898
-     - 1.038
+     - 0.759
+     - 0.853
+     - 0.990
    * - ``fs_clk``
      - slow_1p08V_125C
-     - 1.128
-     - 1.186
-     - 1.234
+     - 1.140
+     - 1.202
+     - 1.252
    * - ``fs_clk``
      - fast_1p32V_m40C
-     - 0.484
-     - 0.516
-     - 0.543
+     - 0.499
+     - 0.532
+     - 0.566
 
-The SRAM clock pins arrive ahead of the mean (1.757 to 1.903 ns at slow),
-since the tree meets part of their input hold.
+The SRAM clock pins arrive at 1.728 to 1.899 ns at slow, all but one
+ahead of the mean, since the tree meets part of their input hold.
 
 Each domain's reset is asserted asynchronously and released through a
 two-stage synchronizer on its own clock. A reset must be held for at
@@ -255,7 +255,7 @@ Scan
 ----
 
 Eight chains are stitched by placement, balanced to one flop: 1,240
-flops in chains 0 to 4 and 1,239 in chains 5 to 7 (run 18). The clock
+flops in chains 0 to 5 and 1,239 in chains 6 and 7 (run 20). The clock
 tree stage orders each chain again by gated tree, keeping its flops, so
 the order within a chain is not the order of placement. The
 ``fs_clk`` flops come first, so a single chain changes clock, through a

@@ -209,3 +209,23 @@ Each run has its own record beside this file.
      - 0 (router)
      - same cells as run 18 up to the route
      - 19_four_thread_build.rst
+   * - 20 release build of the sequencer mend
+     - cf82807, sign-off at 690f769
+     - sign-off, OPEN (coverage, tool fault); own checks miss the layer RC and the endpoint correlation
+     - +0.472 (func, slow, extracted)
+     - 0
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 2,187,078 with SRAMs
+     - 20_release_build.rst
+   * - 21 build of the release commit at 4 threads
+     - cf82807
+     - GDS, 4 threads, no sign-off
+     - same as run 20 at every stage
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - same cells as run 20
+     - 20_release_build.rst
