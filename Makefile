@@ -42,7 +42,7 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails check-coverage check-coverage-fails \
+.PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
   check-floorplan check-floorplan-fails cts global_route route eco final gds final-image check-clock check-clock-fails \
   views power-sources signoff hold-buffers release-record full-picture routed-context clean FORCE
 
@@ -218,7 +218,6 @@ ci-flow: setup check-setup-fails $(BUILD)/ci_checks.txt check-floorplan check-fl
 
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
-	$(MAKE) check-coverage check-coverage-fails
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_gpl.odb
 
@@ -259,16 +258,6 @@ check-xcheck:
 check-xcheck-fails:
 	! tests/xcheck/run.sh +no_reset
 
-# The coverage build of the sign-off command does not compile on this
-# Verilator, so this check stands in for it with the same build and runs.
-check-coverage:
-	scripts/coverage.sh
-
-# The idle run alone must fail the check.
-check-coverage-fails:
-	! COVERAGE_DIR=build/coverage_idle scripts/coverage.sh +test=idle > build/coverage_idle.txt
-	tail -1 build/coverage_idle.txt | grep -q '^COVERAGE FAIL line coverage .* is below 90%'
-
 # The final database has no parasitics of its own, so the check reads the
 # typical-corner SPEF of a sign-off run and fails without it.
 IDLE_POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
@@ -306,7 +295,7 @@ check-margins-fails: $(BUILD)/6_final.odb
 	grep -q '^FAIL .*clock tree margin' build/margins_tightened/stage_margins.rpt
 
 OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
-  check-xcheck-fails check-coverage check-coverage-fails check-clock check-clock-fails check-idle-power check-idle-power-fails check-rc check-rc-fails check-margins check-margins-fails \
+  check-xcheck-fails check-clock check-clock-fails check-idle-power check-idle-power-fails check-rc check-rc-fails check-margins check-margins-fails \
   check-views check-views-fails
 
 # SIGN-OFF

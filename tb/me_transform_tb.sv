@@ -129,6 +129,8 @@ module me_transform_tb #(
   int          store_errors;
   int          macroblocks_done;
   int          resume_delay;                 // +resume_delay: next packet offered that many cycles into an fs reset
+  logic        resume_armed;
+  int          resume_count;
 
   assign scan_in = '0;
   assign scan_en = 1'b0;
@@ -421,6 +423,22 @@ module me_transform_tb #(
     end
   end
 
+  // +resume_delay=D resumes the commands at the D-th falling core_clk edge
+  // after the assertion of the idle fs reset
+  initial begin
+    resume_armed = 1'b0;
+    resume_count = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (resume_armed && !command_resume) begin
+      resume_count = resume_count + 1;
+      if (resume_count >= resume_delay) begin
+        command_resume = 1'b1;
+      end
+    end
+  end
+
   // RESETS
   task automatic pulse_reset(input int kind);
     if (kind == RESET_CORE) begin
@@ -520,17 +538,12 @@ module me_transform_tb #(
                idle_picture, requests_taken, beats_sent, recon_beats);
       quiet = 1'b1;
       #2.3;
-      if (idle_reset_kind == RESET_FS && resume_delay >= 0) begin
-        fork
-          pulse_reset(idle_reset_kind);
-          begin
-            repeat (resume_delay) @(negedge core_clk);
-            command_resume = 1'b1;
-          end
-        join
-      end else begin
-        pulse_reset(idle_reset_kind);
+      if (idle_reset_kind == RESET_FS && resume_delay == 0) begin
+        command_resume = 1'b1;
       end
+      resume_armed = idle_reset_kind == RESET_FS && resume_delay > 0;
+      pulse_reset(idle_reset_kind);
+      resume_armed = 1'b0;
       command_resume = 1'b1;
     end
   end
