@@ -23,7 +23,7 @@ names the test or run that covers the finding, and its result so far.
      - high
      - The fs side counts owed beats, cleared only by an fs reset, and
        drops them after a core-only reset. An fs reset reaches the core as
-       a synchronized flag that flushes the core FIFO halves. The
+       a synchronized flag that holds the core FIFO halves clear. The
        sequencer abandons the picture in flight.
      - bench runs ``core_reset`` and ``fs_reset``, each in mid-strip with
        a transfer in the first cycle after release; both pass

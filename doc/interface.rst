@@ -346,19 +346,26 @@ through an fs reset.
    * - ``fs_rst_n`` low
      - The fs side clears its FIFO halves and its owed-beat count. The
        core side sees a synchronized flag two or three ``core_clk`` edges
-       after the fall, flushes its FIFO halves and abandons the picture in
-       flight (its remaining output words and reconstruction beats are
-       lost). A picture is in flight from the start of its first
-       macroblock, two ``core_clk`` cycles after its first MACROBLOCK
-       packet is taken, until its last word has left. Queued and later
-       MACROBLOCK packets of the abandoned picture are dropped, and the
-       block waits for a new PICTURE packet. From the flag until the
-       reset ends no macroblock starts. A picture that has not started is
-       kept with its MACROBLOCK packets and is processed in full after the
-       reset. So a PICTURE taken after the fall is never lost, and a
-       picture is abandoned if its first MACROBLOCK packet was taken
-       before the fall and kept if that packet was taken at the second
-       edge after the fall or later. At the first edge after the fall,
+       after the fall, holds its FIFO halves clear while the flag is low
+       and abandons the picture in flight (its remaining output words and
+       reconstruction beats are lost). A picture is in flight from the
+       start of its first macroblock until its last word has left. That
+       macroblock starts two ``core_clk`` cycles after its MACROBLOCK
+       packet is taken, but not before the third ``core_clk`` edge after
+       the core samples the release of an fs reset. The core samples the
+       release at the first ``core_clk`` edge after the second ``fs_clk``
+       edge after ``fs_rst_n`` rises. Queued and later MACROBLOCK packets
+       of the abandoned picture are dropped, and the block waits for a new
+       PICTURE packet. From the flag until the core samples the release no
+       macroblock starts. A picture that has not started is kept with its
+       MACROBLOCK packets and is processed in full after the reset. So a
+       PICTURE taken after the fall is never lost. A picture is abandoned
+       if its first MACROBLOCK packet was taken before the fall, or during
+       an earlier fs reset whose release the core sampled before this
+       fall. It is kept if that packet was taken at the second edge after
+       the fall or later, or during an earlier fs reset whose release the
+       core had not sampled when ``fs_rst_n`` fell again. Where the packet is taken at
+       the first edge after the fall, or the fall meets the sampling edge,
        either can happen.
        A coefficient word already on ``coef_data`` stays until the VLC
        takes it. If the abandoned picture had a packet open, its header

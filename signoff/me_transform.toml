@@ -62,7 +62,7 @@ reason = "core reset pin, asserted asynchronously and released through reset_syn
 scheme = "reset"
 from = ["u_core_reset_sync.stage2", "u_fs_interface.u_fs_reset_sync.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset enters the other domain only as the data input of a sync_2ff (u_core_active_sync on fs_clk, u_fs_active_sync on core_clk), and the flag it gives clears that side's FIFO half synchronously: the fs side holds its FIFO halves clear and drops owed beats while core_active is low, and the core side flushes its halves with the core_flush pulse after fs_active falls"
+reason = "each domain's synchronized reset enters the other domain only as the data input of a sync_2ff (u_core_active_sync on fs_clk, u_fs_active_sync on core_clk), and the flag it gives clears that side's FIFO half synchronously: the fs side holds its FIFO halves clear and drops owed beats while core_active is low, and the core side holds its FIFO halves clear while fs_active is low"
 
 [[crossing]]
 scheme = "qualified"

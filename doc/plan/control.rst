@@ -305,7 +305,7 @@ resets them, through a second ``reset_sync`` in the top
 (``u_unit_reset_sync``, input ``core_rst_n`` and not ``abandon``), which
 asserts at once and releases two cycles later. In test mode the pin drives
 that reset directly. ``window_fill`` also sees the flush pulse itself, one
-cycle earlier, in step with the FIFO flush of ``fs_interface``. A kept or
+cycle earlier, while ``fs_interface`` holds the core FIFO halves clear. A kept or
 new picture starts only once ``fs_running`` is high again, after the fs
 reset has ended, so it never meets a unit still in reset.
 

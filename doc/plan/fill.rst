@@ -166,8 +166,8 @@ eight cycles of the slower clock with both clocks running, so that the
 other domain sees it and clears its FIFO halves before it ends.
 
 The core halves of the FIFO pointers, ``fs_active`` and ``core_flush`` are
-clocked by the ungated ``core_clk``, so the flush after an fs reset works
-while every unit clock gate is closed. After a core-only reset, a request
+clocked by the ungated ``core_clk``, so the core halves are held clear
+after an fs reset while every unit clock gate is closed. After a core-only reset, a request
 already in the ``req_data`` register completes and its beats are counted,
 and no new request is offered until ``owed`` is back to zero.
 
