@@ -15,6 +15,7 @@ MEASURED = ["Metal2", "Metal3", "Metal4", "Metal5"]
 TRACKS = 6
 STEP = 0.1  # um between samples along a wire
 WIDENING = 0.1  # um on each side of a routed wire that crosses below or above
+OPEN_WIDENING = 0.3  # um, the same beside a side with no neighbour within TRACKS
 SPAN = 1 << 23  # dbu, above any die coordinate
 
 tech = Tech()
@@ -24,6 +25,7 @@ block = design.getBlock()
 units = block.getDbUnitsPerMicron()
 step = int(round(STEP * units))
 widening = int(round(WIDENING * units))
+open_widening = int(round(OPEN_WIDENING * units))
 layers = {name: block.getTech().findLayer(name) for name in LAYERS}
 horizontal = {name: layer.getDirection() == "HORIZONTAL" for name, layer in layers.items()}
 width = {name: layer.getWidth() for name, layer in layers.items()}
@@ -144,10 +146,10 @@ def covered(table, query):
     return hit
 
 
-def nearest_metal(samples, order, along_x):
+def nearest_metal(samples, order, along_x, grow):
     found = np.full(samples.size, -1)
     for other in order:
-        table = intervals(other, along_x, widening)
+        table = intervals(other, along_x, grow)
         if table is None:
             continue
         open_samples = found < 0
@@ -181,34 +183,38 @@ for name in MEASURED:
         gap[valid] = np.abs(edges[position[valid]] - edge[valid])
         gaps.append(gap)
     neighbour = np.zeros(TRACKS + 2)
+    open_sides = np.zeros(samples.size)
     for gap in gaps:
         tracks = np.where(gap >= 0, np.maximum(np.rint((gap + width[name]) / pitch[name]), 1), TRACKS + 1)
         neighbour += np.bincount(np.minimum(tracks, TRACKS + 1).astype(np.int64), minlength=TRACKS + 2)
+        open_sides += tracks > TRACKS
     neighbour = neighbour[1:] / (2.0 * samples.size)
 
-    # Nearest metal below and above
+    # Nearest metal below and above, weighted by the sides with a neighbour
+    # and by the open sides
     position = LAYERS.index(name)
-    below_layer = nearest_metal(samples, reversed(LAYERS[:position]), along_x)
-    above_layer = nearest_metal(samples, LAYERS[position + 1:], along_x)
-    results_by_layer[name] = (samples.size * STEP, neighbour,
-                              {("substrate" if value < 0 else LAYERS[value]): np.mean(below_layer == value)
-                               for value in sorted(set(below_layer.tolist()))},
-                              {("none" if value < 0 else LAYERS[value]): np.mean(above_layer == value)
-                               for value in sorted(set(above_layer.tolist()))},
-                              drawn[name] / centre[name])
+    shares = []
+    for grow, weight in ((widening, 2 - open_sides), (open_widening, open_sides)):
+        below_layer = nearest_metal(samples, reversed(LAYERS[:position]), along_x, grow)
+        above_layer = nearest_metal(samples, LAYERS[position + 1:], along_x, grow)
+        shares.append({("substrate" if value < 0 else LAYERS[value]): np.average(below_layer == value, weights=weight)
+                       for value in sorted(set(below_layer.tolist()))})
+        shares.append({("none" if value < 0 else LAYERS[value]): np.average(above_layer == value, weights=weight)
+                       for value in sorted(set(above_layer.tolist()))})
+    results_by_layer[name] = (samples.size * STEP, neighbour, *shares, drawn[name] / centre[name])
 
 # REPORT
 lines = [f"# {routed_path}, tables for flow/setup/make_layer_rc.py", "NEIGHBOUR_TRACKS = {"]
-for name, (length, neighbour, _, _, _) in results_by_layer.items():
+for name, (length, neighbour, *_) in results_by_layer.items():
     lines.append(f'    "{name}": [{", ".join(f"{share:.3f}" for share in neighbour[:TRACKS])}],'
                  f"  # none {neighbour[TRACKS]:.3f}, {length / 1000:.1f} mm")
 lines.append("}")
-for title, item in (("METAL_BELOW", 2), ("METAL_ABOVE", 3)):
+for title, item in (("METAL_BELOW", 2), ("METAL_ABOVE", 3), ("OPEN_BELOW", 4), ("OPEN_ABOVE", 5)):
     lines.append(f"{title} = {{")
     for name, result in results_by_layer.items():
         shares = ", ".join(f'"{key}": {value:.3f}' for key, value in result[item].items())
         lines.append(f'    "{name}": {{{shares}}},')
     lines.append("}")
-lines.append("DRAWN_LENGTH = {" + ", ".join(f'"{name}": {result[4]:.3f}' for name, result in results_by_layer.items()) + "}")
+lines.append("DRAWN_LENGTH = {" + ", ".join(f'"{name}": {result[6]:.3f}' for name, result in results_by_layer.items()) + "}")
 report_path.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))

@@ -8,44 +8,63 @@ output = Path(sys.argv[1])
 output.mkdir(parents=True, exist_ok=True)
 
 # ROUTED CONTEXT
-# Measured on the first full route of me_transform along the centre line of
-# every signal wire in its preferred direction, against the metal that
-# OpenRCX sees: signal wires, power straps and via stacks, and the pins and
-# obstructions of the cells and SRAMs.
+# Measured on the routed database of release 1.3 (run 20) along the centre
+# line of every signal wire in its preferred direction, against the metal
+# that OpenRCX sees: signal wires, power straps and via stacks, and the pins
+# and obstructions of the cells and SRAMs.
 
 # Share of each side of a wire whose nearest wire on the same layer is one to
-# six tracks away. The rest of the side has none within six tracks and takes
-# the rules' widest spacing.
+# six tracks away. The rest of the sides are open: none within six tracks,
+# which takes the rules' widest spacing.
 NEIGHBOUR_TRACKS = {
-    "Metal2": [0.258, 0.187, 0.135, 0.100, 0.072, 0.055],
-    "Metal3": [0.354, 0.216, 0.124, 0.080, 0.056, 0.043],
-    "Metal4": [0.197, 0.103, 0.069, 0.052, 0.040, 0.038],
-    "Metal5": [0.412, 0.090, 0.043, 0.068, 0.040, 0.028],
+    "Metal2": [0.261, 0.191, 0.134, 0.100, 0.070, 0.054],
+    "Metal3": [0.350, 0.224, 0.126, 0.081, 0.057, 0.043],
+    "Metal4": [0.224, 0.100, 0.069, 0.053, 0.042, 0.037],
+    "Metal5": [0.407, 0.091, 0.045, 0.072, 0.030, 0.038],
 }
 
-# Share of the length by the nearest metal below and above the wire. A routed
-# wire that crosses counts over its width plus 0.1 um on each side, because
-# the rules give the metal below or above as a full plane and the fringe
-# field reaches past a crossing wire's edges. With the drawn width alone the
-# model falls 5% short of OpenRCX on Metal4, wire by wire, and with 0.1 um
-# every layer is within 3%.
+# Share of the sides with a neighbour by the nearest metal below and above
+# the wire. A routed wire that crosses counts over its width plus 0.1 um on
+# each side, because the rules give the metal below or above as a full plane
+# and the fringe field reaches past a crossing wire's edges.
 METAL_BELOW = {
-    "Metal2": {"substrate": 0.677, "Metal1": 0.323},
-    "Metal3": {"substrate": 0.611, "Metal1": 0.152, "Metal2": 0.237},
-    "Metal4": {"substrate": 0.363, "Metal1": 0.156, "Metal2": 0.198, "Metal3": 0.283},
-    "Metal5": {"substrate": 0.372, "Metal1": 0.068, "Metal2": 0.104, "Metal3": 0.403, "Metal4": 0.053},
+    "Metal2": {"substrate": 0.663, "Metal1": 0.337},
+    "Metal3": {"substrate": 0.604, "Metal1": 0.155, "Metal2": 0.241},
+    "Metal4": {"substrate": 0.355, "Metal1": 0.152, "Metal2": 0.221, "Metal3": 0.271},
+    "Metal5": {"substrate": 0.372, "Metal1": 0.069, "Metal2": 0.095, "Metal3": 0.408, "Metal4": 0.056},
 }
 METAL_ABOVE = {
-    "Metal2": {"none": 0.604, "Metal3": 0.317, "Metal4": 0.050, "Metal5": 0.022, "TopMetal1": 0.007},
-    "Metal3": {"none": 0.829, "Metal4": 0.051, "Metal5": 0.066, "TopMetal1": 0.054},
-    "Metal4": {"none": 0.954, "Metal5": 0.045, "TopMetal1": 0.001},
-    "Metal5": {"none": 0.942, "TopMetal1": 0.058},
+    "Metal2": {"none": 0.582, "Metal3": 0.328, "Metal4": 0.059, "Metal5": 0.023, "TopMetal1": 0.007},
+    "Metal3": {"none": 0.815, "Metal4": 0.057, "Metal5": 0.071, "TopMetal1": 0.056},
+    "Metal4": {"none": 0.955, "Metal5": 0.044, "TopMetal1": 0.000},
+    "Metal5": {"none": 0.932, "TopMetal1": 0.068},
 }
 
-# Drawn length over centre-line length. Every routed segment is drawn half a
-# width past its end points and OpenRCX extracts the whole shape, so short
-# segments (Metal2 averages 4.2 um) carry noticeably more than their length.
-DRAWN_LENGTH = {"Metal2": 1.048, "Metal3": 1.018, "Metal4": 1.004, "Metal5": 1.002}
+# The same for the open sides, with 0.3 um on each side of a crossing wire.
+# The fringe of an open side reaches further, and OpenRCX gives it the
+# metal beside the wire as well as under it. With 0.1 um the open sides of
+# run 20 read 2% (Metal5) to 10% (Metal3) below OpenRCX, wire by wire, and
+# with 0.3 um within 4% on every layer.
+OPEN_BELOW = {
+    "Metal2": {"substrate": 0.688, "Metal1": 0.312},
+    "Metal3": {"substrate": 0.492, "Metal1": 0.096, "Metal2": 0.412},
+    "Metal4": {"substrate": 0.260, "Metal1": 0.105, "Metal2": 0.131, "Metal3": 0.504},
+    "Metal5": {"substrate": 0.275, "Metal1": 0.051, "Metal2": 0.217, "Metal3": 0.347, "Metal4": 0.110},
+}
+OPEN_ABOVE = {
+    "Metal2": {"none": 0.468, "Metal3": 0.460, "Metal4": 0.039, "Metal5": 0.027, "TopMetal1": 0.006},
+    "Metal3": {"none": 0.822, "Metal4": 0.106, "Metal5": 0.034, "TopMetal1": 0.037},
+    "Metal4": {"none": 0.925, "Metal5": 0.075, "TopMetal1": 0.000},
+    "Metal5": {"none": 0.966, "TopMetal1": 0.034},
+}
+
+# Extracted length over centre-line length. Every routed segment is drawn
+# half a width (0.1 um) past its end points, but OpenRCX gives an end less
+# than that where it lies in a via pad. Fitted wire by wire on run 20, an end
+# adds 0.04 um on Metal2, 0.08 um on Metal3, 0.17 um on Metal4 and 0.07 um on
+# Metal5. Metal2 segments average 4.2 um, so the drawn length alone would
+# put Metal2 3% over OpenRCX.
+EXTRACTED_LENGTH = {"Metal2": 1.015, "Metal3": 1.012, "Metal4": 1.006, "Metal5": 1.001}
 
 # Metal1 carries no routed wire, because every pin is reached by a via. It
 # keeps the plain assumption of half the neighbour tracks occupied, between
@@ -134,14 +153,18 @@ for number, layer in enumerate(kit.SIGNAL_LAYERS, start=1):
     # Per side, weighted over the neighbour distances and the metal above and below
     if layer in NEIGHBOUR_TRACKS:
         spacings = [(tracks * pitch - width, share) for tracks, share in enumerate(NEIGHBOUR_TRACKS[layer], start=1)]
-        spacings.append((float("inf"), 1.0 - sum(NEIGHBOUR_TRACKS[layer])))
+        open_share = 1.0 - sum(NEIGHBOUR_TRACKS[layer])
         per_side = 0.0
         for below, below_share in METAL_BELOW[layer].items():
             for above, above_share in METAL_ABOVE[layer].items():
                 rows = tables[(number, context_table(rule_number(below), rule_number(above)))]
                 per_side += below_share * above_share * sum(share * interpolate(rows, spacing)
                                                             for spacing, share in spacings)
-        capacitance = 2 * per_side * DRAWN_LENGTH[layer]
+        for below, below_share in OPEN_BELOW[layer].items():
+            for above, above_share in OPEN_ABOVE[layer].items():
+                rows = tables[(number, context_table(rule_number(below), rule_number(above)))]
+                per_side += below_share * above_share * open_share * interpolate(rows, float("inf"))
+        capacitance = 2 * per_side * EXTRACTED_LENGTH[layer]
     else:
         rows = tables[(number, context_table(0, number + 1))]
         spacing = pitch - width
