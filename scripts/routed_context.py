@@ -1,10 +1,15 @@
 import os
+import re
+import sys
 from collections import defaultdict
 from pathlib import Path
 
 import numpy as np
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "setup"))
+import kit  # noqa: E402
 
 results = Path(os.environ["RESULTS"])
 routed_path = Path(os.environ.get("ROUTED_ODB", results / "6_final.odb"))
@@ -39,6 +44,7 @@ fixed = defaultdict(list)
 centre_lines = defaultdict(list)
 drawn = defaultdict(float)
 centre = defaultdict(float)
+centre_boxes = defaultdict(list)
 
 
 def add_via(boxes, target, x, y):
@@ -87,6 +93,7 @@ for net in block.getNets():
                     centre_lines[name].append((x0 + half, x1 - half, (y0 + y1) // 2))
                 else:
                     centre_lines[name].append((y0 + half, y1 - half, (x0 + x1) // 2))
+                centre_boxes[name].append((x0, y0, x1, y1))
 
 # Cell shapes repeat for each master and orientation, so each pair is read once.
 patterns = {}
@@ -159,6 +166,39 @@ def nearest_metal(samples, order, along_x, grow):
     return found
 
 
+# OPENRCX PER WIRE
+# Segments are not merged, so each wire shape keeps its own capacitance.
+design.evalTclString("define_process_corner -ext_model_index 0 X")
+design.evalTclString(f"extract_parasitics -ext_model_file {kit.RCX_RULES} -max_res 0 -no_merge_via_res")
+extracted = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    wire = net.getWire()
+    for segment in net.getRSegs():
+        wire.getShape(segment.getShapeId(), shape)
+        if not shape.isVia():
+            extracted[(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())] = \
+                segment.getCapacitance(0, 1.0)
+
+# Coupling plus fringe per side from the rules, by metal below and above
+rules = {}
+for metal, context, rows in re.findall(r"^Metal (\d+) ((?:OVER|UNDER)[ \d]*(?:UNDER \d+)?)\nDIST count \d+ width \S+\n(.*?)^END DIST",
+                                       kit.RCX_RULES.read_text(), re.M | re.S):
+    values = np.array([[float(field) for field in row.split()] for row in rows.strip().splitlines()])
+    values = values[np.argsort(values[:, 0])]
+    rules[(int(metal), context.strip())] = (values[:, 0], values[:, 1] + values[:, 2])
+rule_layers = kit.TRACK_LAYERS + ["TopMetal2"]
+
+
+def side_value(number, below, above, spacing):
+    low = 0 if below < 0 else rule_layers.index(LAYERS[below]) + 1
+    high = 0 if above < 0 else rule_layers.index(LAYERS[above]) + 1
+    context = " ".join(part for part in (f"OVER {low}" if low else "", f"UNDER {high}" if high else "") if part)
+    distance, value = rules[(number, context or "OVER 0")]
+    return np.interp(spacing, distance, value)
+
+
 # CONTEXT PER LAYER
 results_by_layer = {}
 for name in MEASURED:
@@ -194,14 +234,39 @@ for name in MEASURED:
     # and by the open sides
     position = LAYERS.index(name)
     shares = []
+    context = []
     for grow, weight in ((widening, 2 - open_sides), (open_widening, open_sides)):
         below_layer = nearest_metal(samples, reversed(LAYERS[:position]), along_x, grow)
         above_layer = nearest_metal(samples, LAYERS[position + 1:], along_x, grow)
+        context.append((below_layer, above_layer))
         shares.append({("substrate" if value < 0 else LAYERS[value]): np.average(below_layer == value, weights=weight)
                        for value in sorted(set(below_layer.tolist()))})
         shares.append({("none" if value < 0 else LAYERS[value]): np.average(above_layer == value, weights=weight)
                        for value in sorted(set(above_layer.tolist()))})
-    results_by_layer[name] = (samples.size * STEP, neighbour, *shares, drawn[name] / centre[name])
+
+    # Model of each wire along its centre line, sample by sample
+    number = position + 1
+    model = np.zeros(samples.size)
+    for gap in gaps:
+        tracks = np.where(gap >= 0, np.maximum(np.rint((gap + width[name]) / pitch[name]), 1), TRACKS + 1)
+        spacing = np.where(tracks <= TRACKS, (tracks * pitch[name] - width[name]) / units, np.inf)
+        for side, (below_layer, above_layer) in zip((tracks <= TRACKS, tracks > TRACKS), context):
+            for below_value, above_value in set(zip(below_layer[side].tolist(), above_layer[side].tolist())):
+                chosen = side & (below_layer == below_value) & (above_layer == above_value)
+                model[chosen] = model[chosen] + side_value(number, below_value, above_value, spacing[chosen])
+    wire_model = np.bincount(index, weights=model, minlength=lines.shape[0]) * STEP * 1000.0  # fF
+    wire_length = (lines[:, 1] - lines[:, 0]) / units
+    wire_extracted = np.array([extracted.get((name, *box), np.nan) for box in centre_boxes[name]])
+
+    # Extracted over model, with an end extension e on each end:
+    # extracted = scale * model * (length + 2 e) / length
+    matched = ~np.isnan(wire_extracted) & (wire_length > 0)
+    terms = np.stack([wire_model[matched], wire_model[matched] / wire_length[matched]], axis=1)
+    (scale, scaled_ends), *_ = np.linalg.lstsq(terms, wire_extracted[matched], rcond=None)
+    end = scaled_ends / scale / 2
+    extracted_length = (wire_length.sum() + 2 * end * wire_length.size) / wire_length.sum()
+    fit = (scale, end, matched.sum(), wire_length.size)
+    results_by_layer[name] = (samples.size * STEP, neighbour, *shares, drawn[name] / centre[name], extracted_length, fit)
 
 # REPORT
 lines = [f"# {routed_path}, tables for flow/setup/make_layer_rc.py", "NEIGHBOUR_TRACKS = {"]
@@ -215,6 +280,10 @@ for title, item in (("METAL_BELOW", 2), ("METAL_ABOVE", 3), ("OPEN_BELOW", 4), (
         shares = ", ".join(f'"{key}": {value:.3f}' for key, value in result[item].items())
         lines.append(f'    "{name}": {{{shares}}},')
     lines.append("}")
-lines.append("DRAWN_LENGTH = {" + ", ".join(f'"{name}": {result[6]:.3f}' for name, result in results_by_layer.items()) + "}")
+lines.append("# drawn over centre-line length: " + ", ".join(f"{name} {result[6]:.3f}" for name, result in results_by_layer.items()))
+for name, result in results_by_layer.items():
+    scale, end, matched, wires = result[8]
+    lines.append(f"# {name}: OpenRCX over the model {scale:.3f}, end extension {end:.3f} um, {matched} of {wires} wires matched")
+lines.append("EXTRACTED_LENGTH = {" + ", ".join(f'"{name}": {result[7]:.3f}' for name, result in results_by_layer.items()) + "}")
 report_path.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))

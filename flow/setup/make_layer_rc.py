@@ -43,8 +43,8 @@ METAL_ABOVE = {
 # The same for the open sides, with 0.3 um on each side of a crossing wire.
 # The fringe of an open side reaches further, and OpenRCX gives it the
 # metal beside the wire as well as under it. With 0.1 um the open sides of
-# run 20 read 2% (Metal5) to 10% (Metal3) below OpenRCX, wire by wire, and
-# with 0.3 um within 4% on every layer.
+# run 20 read 2% (Metal5) to 10% (Metal3) below OpenRCX, wire by wire. With
+# 0.3 um the model of every layer is within 1% of OpenRCX over its wires.
 OPEN_BELOW = {
     "Metal2": {"substrate": 0.688, "Metal1": 0.312},
     "Metal3": {"substrate": 0.492, "Metal1": 0.096, "Metal2": 0.412},
@@ -59,12 +59,12 @@ OPEN_ABOVE = {
 }
 
 # Extracted length over centre-line length. Every routed segment is drawn
-# half a width (0.1 um) past its end points, but OpenRCX gives an end less
-# than that where it lies in a via pad. Fitted wire by wire on run 20, an end
-# adds 0.04 um on Metal2, 0.08 um on Metal3, 0.17 um on Metal4 and 0.07 um on
-# Metal5. Metal2 segments average 4.2 um, so the drawn length alone would
-# put Metal2 3% over OpenRCX.
-EXTRACTED_LENGTH = {"Metal2": 1.015, "Metal3": 1.012, "Metal4": 1.006, "Metal5": 1.001}
+# half a width (0.1 um) past its end points, but what OpenRCX gives an end
+# differs by layer. Fitted wire by wire on run 20 (scripts/routed_context.py),
+# an end adds 0.04 um on Metal2, 0.08 um on Metal3, 0.17 um on Metal4 and
+# 0.07 um on Metal5. Metal2 segments average 4.2 um, so the drawn length
+# alone put Metal2 3% over OpenRCX.
+EXTRACTED_LENGTH = {"Metal2": 1.014, "Metal3": 1.012, "Metal4": 1.006, "Metal5": 1.001}
 
 # Metal1 carries no routed wire, because every pin is reached by a via. It
 # keeps the plain assumption of half the neighbour tracks occupied, between
