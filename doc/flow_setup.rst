@@ -114,61 +114,81 @@ pitch come from the technology LEF. For each side of a wire the rules give
 coupling plus fringe against the spacing to the nearest wire on the same
 layer, in a table chosen by the nearest metal below (or the substrate) and
 above (or none). The script weights these values by the shares in the
-table that follows, adds both sides and multiplies by the ratio of drawn to
-centre-line length. A side with no neighbour within six tracks takes the
-widest spacing of the rules (2.52 um).
+table that follows, adds both sides and multiplies by the ratio of
+extracted to centre-line length. A side with no neighbour within six
+tracks is open and takes the widest spacing of the rules (2.52 um).
 
-We measured the shares on the first full route of me_transform (flow at
-commit 0e198dc) along the centre line of every signal wire in its preferred
-direction. The context is everything OpenRCX sees: signal wires, power
-straps and via stacks, and the pins and obstructions of the cells and
-SRAMs. A routed wire that crosses below or above counts over its width plus
-0.1 um on each side, because the rules treat the metal below or above as a
-full plane and the fringe field reaches past a crossing wire's edges. With
-the drawn width alone the model is 5% below OpenRCX on the Metal4 wires of
-that route, compared shape by shape, and with 0.1 um every layer is within
-3%. ``make routed-context`` measures the same shares on the final database
-of a build (``scripts/routed_context.py``); it reproduces the first route's
-TopMetal1 shares when only routed signal wires are widened.
+We measured the shares on the routed database of release 1.3 (run 20)
+with ``scripts/routed_context.py`` (``make routed-context``), along the
+centre line of every signal wire in its preferred direction. The context
+is everything OpenRCX sees: signal wires, power straps and via stacks, and
+the pins and obstructions of the cells and SRAMs. Beside a side with a
+neighbour, a routed wire that crosses below or above counts over its width
+plus 0.1 um on each side, because the rules treat the metal below or above
+as a full plane and the fringe field reaches past a crossing wire's edges.
+Beside an open side it counts with 0.3 um on each side, because the fringe
+of an open side reaches further.
 
-The drawn length matters because every routed segment is drawn half a wire
-width past its end points and OpenRCX extracts the whole shape, while the
-estimates count centre lines. Metal2 segments average 4.2 um, so Metal2
-gains 4.8%.
+The same script extracts the database with OpenRCX, wire shape by wire
+shape, and compares each wire with the model taken sample by sample along
+it. With 0.1 um on every side, the sides with a neighbour came within 1% of
+OpenRCX on every layer, but the open sides read 2% (Metal5) to 10%
+(Metal3) low. Metal4, with 47% of its sides open, missed the layer target
+for that reason. With 0.3 um beside the open sides the model is within 1%
+of OpenRCX on every layer (OpenRCX over the model 1.003, 1.008, 1.001 and
+0.997 on Metal2 to Metal5).
 
-.. list-table:: Routed context, first full route of me_transform
+Every routed segment is drawn half a wire width (0.1 um) past its end
+points and OpenRCX extracts the whole shape, while the estimates count
+centre lines. What OpenRCX gives an end differs by layer, so the script
+fits the extension of an end wire by wire: 0.039 um on Metal2, 0.083 um on
+Metal3, 0.172 um on Metal4 and 0.066 um on Metal5. Metal2 segments average
+4.2 um, so the drawn length (a factor of 1.048) had put Metal2 about 3%
+over OpenRCX on every route.
+
+.. list-table:: Routed context, run 20
    :header-rows: 1
 
    * - layer
-     - nearest neighbour one track away
-     - no neighbour within six tracks
-     - metal below
-     - metal above
-     - drawn over centre-line length
+     - neighbour one track away
+     - open sides
+     - metal below, sides with a neighbour
+     - metal below, open sides
+     - metal above, sides with a neighbour
+     - metal above, open sides
+     - extracted over centre-line length
    * - Metal2
-     - 25.8%
-     - 19.3%
-     - 32.3%
-     - 39.6%
-     - 1.048
+     - 26.1%
+     - 19.0%
+     - 33.7%
+     - 31.2%
+     - 41.8%
+     - 53.2%
+     - 1.014
    * - Metal3
-     - 35.4%
-     - 12.7%
-     - 38.9%
-     - 17.1%
-     - 1.018
+     - 35.0%
+     - 11.9%
+     - 39.6%
+     - 50.8%
+     - 18.5%
+     - 17.8%
+     - 1.012
    * - Metal4
-     - 19.7%
-     - 50.1%
-     - 63.7%
-     - 4.6%
-     - 1.004
+     - 22.4%
+     - 47.4%
+     - 64.5%
+     - 74.0%
+     - 4.5%
+     - 7.5%
+     - 1.006
    * - Metal5
-     - 41.2%
-     - 31.9%
+     - 40.7%
+     - 31.7%
      - 62.8%
-     - 5.8%
-     - 1.002
+     - 72.5%
+     - 6.8%
+     - 3.4%
+     - 1.001
 
 The neighbour shares are per side of the wire. ``make_layer_rc.py`` holds
 the full distribution (one to six tracks) and the split of the metal below
@@ -183,8 +203,8 @@ tracks occupied with Metal2 above. The resistance is the rules' own
 
    * - layer
      - capacitance (fF/um)
-     - previous value (fF/um)
-     - OpenRCX average, first full route (fF/um)
+     - previous value, first full route's context (fF/um)
+     - OpenRCX average, run 20 (fF/um)
      - resistance (ohm/um)
    * - Metal1
      - 0.179
@@ -192,24 +212,24 @@ tracks occupied with Metal2 above. The resistance is the rules' own
      - 
      - 0.688
    * - Metal2
+     - 0.149
      - 0.152
-     - 0.207
-     - 0.148
+     - 0.147
      - 0.440
    * - Metal3
      - 0.166
-     - 0.224
+     - 0.166
      - 0.168
      - 0.440
    * - Metal4
+     - 0.127
      - 0.121
-     - 0.208
-     - 0.124
+     - 0.128
      - 0.440
    * - Metal5
+     - 0.163
      - 0.164
-     - 0.210
-     - 0.164
+     - 0.163
      - 0.440
    * - Via1 to Via4
      - 
@@ -217,11 +237,13 @@ tracks occupied with Metal2 above. The resistance is the rules' own
      - 
      - 20 ohm a cut
 
-On the first full route these values estimate each layer within 3% of
-OpenRCX (Metal2 +2.7%, Metal3 -1.0%, Metal4 -2.8%, Metal5 +0.1%). That is
-the run the shares come from, so the next routed run is the first
-independent test. The correlation figures in the next section were taken
-with the previous values.
+On run 20 these values estimate each layer within 1.2% of OpenRCX (Metal2
++1.2%, Metal3 -1.0%, Metal4 -0.7%, Metal5 +0.2%), against +3.4%, -0.7%,
+-5.8% and +0.7% with the previous values. Run 20 is the route the figures
+come from. Run 22, the first build with them and their first independent
+test, reads Metal2 +1.1%, Metal3 -0.4%, Metal4 -0.6% and Metal5 +2.6%.
+The correlation figures in the next section are those of the first full
+route, with the layer values before these.
 
 Placement and clock-tree estimates use the average of Metal2 to Metal5 for
 signals and of Metal3 to Metal5 for clocks (``set_wire_rc``). After global
@@ -683,18 +705,10 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- On the release build (run 20) the layer target misses on Metal4,
-  estimated -5.8% from OpenRCX (Metal2 +3.4%, Metal3 -0.7%, Metal5
-  +0.7%). It passed on run 18 (Metal4 -4.1%) and on runs 11, 14 and 15
-  (Metal4 -4.9%, -4.7% and -4.8%). Shares measured again on run 10
-  (``scripts/routed_context.py``) held run 10 within 5%, but a trial build
-  with them read Metal4 -5.4% and Metal5 -4.7% (run 12), so Metal4, with
-  few wires whose neighbours depend on the route, sits at the edge of the
-  target either way. The miss on run 20 was not analysed further.
-- 288 of the 1,000 worst endpoints lie beyond 150 ps on run 20 (median
-  +50 ps, from -418 to +1,079 ps; 229 worse at the global route than
-  extracted and 59 better; not analysed further).
-  441 lay beyond on run 18 (median
+- 317 of the 1,000 worst endpoints lie beyond 150 ps on run 22 (median
+  -10 ps, from -503 to +768 ps; 173 worse at the global route than
+  extracted and 144 better; not analysed further). 288 lay beyond on run
+  20 (median +50 ps, from -418 to +1,079 ps). 441 lay beyond on run 18 (median
   -1 ps, from -906 to +389 ps; 221 worse at the global route, 220 better,
   the largest at the refine's chroma taps and the coarse array's gate
   enables). 389 lay beyond on run 15 (median +37 ps, from -774 to +367

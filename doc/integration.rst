@@ -184,8 +184,8 @@ from the south die edge and ``VSS`` crossings 50 um north of them
 The static drops of the block and of the chip's grid add, so the 2.5% of
 the specification is shared out. The block takes 0.5% of the supply and
 the chip keeps 2.0% for its grid, from the pads to the TopMetal2 straps
-over the block. With the feed above the block's own drop is 0.145% at
-78.9 mW (sign-off workload, run 20), so its share leaves room for more
+over the block. With the feed above the block's own drop is 0.131% at
+78.7 mW (sign-off workload, run 22), so its share leaves room for more
 than three times that current. The block's sign-off holds it to its 0.5%.
 
 Clocks and resets
@@ -195,7 +195,7 @@ Clocks and resets
 They are asynchronous to each other, and every crossing between them is
 inside the block. Each clock drives a root buffer beside its pin. The
 chip balances its own registers at the ports against the block's
-insertion delay, measured on the extracted release build (run 20 of the
+insertion delay, measured on the extracted release build (run 22 of the
 run table):
 
 .. list-table::
@@ -208,26 +208,26 @@ run table):
      - largest (ns)
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.692
-     - 1.890
-     - 2.139
+     - 1.657
+     - 1.875
+     - 2.269
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.759
-     - 0.853
-     - 0.990
+     - 0.737
+     - 0.843
+     - 1.100
    * - ``fs_clk``
      - slow_1p08V_125C
-     - 1.140
-     - 1.202
-     - 1.252
+     - 1.135
+     - 1.195
+     - 1.243
    * - ``fs_clk``
      - fast_1p32V_m40C
-     - 0.499
-     - 0.532
-     - 0.566
+     - 0.489
+     - 0.522
+     - 0.559
 
-The SRAM clock pins arrive at 1.728 to 1.899 ns at slow, all but one
+The SRAM clock pins arrive at 1.660 to 1.788 ns at slow, all of them
 ahead of the mean, since the tree meets part of their input hold.
 
 Each domain's reset is asserted asynchronously and released through a
@@ -255,7 +255,7 @@ Scan
 ----
 
 Eight chains are stitched by placement, balanced to one flop: 1,240
-flops in chains 0 to 5 and 1,239 in chains 6 and 7 (run 20). The clock
+flops in chains 0 to 5 and 1,239 in chains 6 and 7 (run 22). The clock
 tree stage orders each chain again by gated tree, keeping its flops, so
 the order within a chain is not the order of placement. The
 ``fs_clk`` flops come first, so a single chain changes clock, through a

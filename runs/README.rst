@@ -229,3 +229,13 @@ Each run has its own record beside this file.
      - 0 (router)
      - same cells as run 20
      - 20_release_build.rst
+   * - 22 release build with the open-side layer RC
+     - 81f52bd
+     - sign-off, PASS; own checks miss core_clk skew (0.613 ns) and the endpoint correlation
+     - +0.258 (func, slow, extracted)
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 2,185,978 with SRAMs
+     - 22_layer_rc_build.rst

@@ -10,14 +10,13 @@ across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: **release 1.3, not signed off.** The release build (runs/20,
-commit cf82807 for the layout, sign-off and views at 690f769, which
-changes no stage input) ends **SIGNOFF OPEN**: 28 checks pass, and the
-coverage check is open because its bench build does not compile
-(a Verilator fault, see Open). The project's coverage stand-in passes.
-Among the own checks, the layer RC (Metal4 -5.8%) and the endpoint
-correlation (288 of 1,000 beyond 150 ps) miss, so the design is not signed
-off. `runs/signoff.csv` holds the release build's sign-off figures.
+Status: **release 1.4, not signed off.** The release build (runs/22,
+a clean build of commit 81f52bd, with sign-off and views on the same
+build) ends **SIGNOFF PASS** by the sign-off command: 29 checks pass.
+Among the own checks, core_clk skew (0.613 ns at slow against 0.6 ns)
+and the endpoint correlation (317 of 1,000 beyond 150 ps) miss, so the
+design is not signed off. `runs/signoff.csv` holds the release build's
+sign-off figures.
 
 ## RTL freeze
 
@@ -37,58 +36,57 @@ the flow. The outline is fixed with the freeze:
 
 ## Targets against results
 
-Layout figures come from the release build (runs/20: commit cf82807, see
-Release 1.3) and its sign-off run at commit 690f769.
+Layout figures come from the release build (runs/22: commit 81f52bd, see
+Release 1.4) and its sign-off run on the same build.
 
 | target | limit | result | run |
 |---|---|---|---|
-| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/20 |
-| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 4,270, live source at 25 frames/s | sign-off bench, `+test=lowdelay +row_cycles=11652`, runs/20 |
+| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/22 |
+| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 4,270, live source at 25 frames/s | sign-off bench, `+test=lowdelay +row_cycles=11652`, runs/22 |
 | 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture` on cf82807, runs/20 |
 | low-delay latency on 45-macroblock rows, live source | 11,200 cycles | 4,289 | `make full-picture` on cf82807, runs/20 |
-| bench runs | 12 pass | 12 pass, among them MACROBLOCK packets paced behind the output and a PICTURE taken during an fs reset | sign-off bench, runs/20 |
-| line and branch coverage | 90% | **open**: the command's coverage build does not compile; stand-in 93.5% and 93.7% | `scripts/coverage.sh`, runs/20 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants, runs/20 |
-| setup, both modes, every corner, extracted | 0 ns | met, +0.472 ns at slow (func) | sign-off slack, runs/20 |
-| hold, both modes, every corner | 0 ns | met, +0.077 ns at fast | sign-off slack, runs/20 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/20 |
-| clock slew at typical | 150 ps | 112.5 ps | sign-off clocks, runs/20 |
-| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns (design target 0.55 ns) | 2.139 / 0.447 ns at slow (runs/18: 2.222 / 0.532); 0.990 / 0.231 at fast | scripts/clock_report.py, runs/20 |
-| fs_clk insertion delay / skew | measured (R11) | 1.252 / 0.112 ns at slow | scripts/clock_report.py, runs/20 |
-| static IR drop | 0.5%, the block's share of 2.5% | 0.145% on VDD, 0.108% on VSS, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/20 |
-| idle power against full load | 15% | 14.1% (11.18 against 79.15 mW, typical, sign-off's extracted parasitics) | scripts/idle_power.sh, runs/20 |
-| flops behind clock gates | 90% | 95.4% (9,463 of 9,919) | scripts/check_gating.py, runs/20 |
-| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/20 |
-| layer RC against OpenRCX | 5% per layer | **Metal4 -5.8%**; Metal2 +3.4%, Metal3 -0.7%, Metal5 +0.7% | scripts/rc_correlation.py, runs/20 |
-| 1,000 worst endpoints, global route against extracted | 150 ps | **288 beyond**, median +50 ps, -418 to +1,079 ps (runs/18: 441) | scripts/rc_correlation.py, runs/20 |
-| stage margins | written with basis, and no endpoint that met its margin fails | derived again as the larger of runs/18, 19 and 20 (3.22, 2.18, 0.96, 0.15 ns, from 2.91, 1.54, 0.96, 0.14); the old table lay below run 20's needs at three stages, though no endpoint that met it failed; the three raised margins rest on run 20 alone | scripts/stage_margins.py, runs/20 |
-| hold buffers | budget of the plan, about 900 cells | 606 (559 at SRAM inputs, 12 scan shift), 10,326 um2, 0.78% of standard-cell area | scripts/hold_buffers.tcl, runs/20 |
-| RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/20 |
-| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/20 |
-| DRC | clean | pass (kit's main and extra rules, 3 of 3, 2,817 s) | sign-off drc, runs/20 |
-| standard cells | about 31,000 (plan) | 55,944 logic cells, 76,738 placed cells | sign-off size and placement, runs/20 |
-| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/20 |
-| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/20 |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes | build/views, runs/20 |
+| bench runs | 12 pass | 12 pass, among them MACROBLOCK packets paced behind the output and a PICTURE taken during an fs reset | sign-off bench, runs/22 |
+| line and branch coverage | 90% | 97.958% of lines (2,735 of 2,792), 95.508% of branches (1,127 of 1,180) | sign-off coverage, runs/22 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants, runs/22 |
+| setup, both modes, every corner, extracted | 0 ns | met, +0.258 ns at slow (func) | sign-off slack, runs/22 |
+| hold, both modes, every corner | 0 ns | met, +0.043 ns at fast | sign-off slack, runs/22 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/22 |
+| clock slew at typical | 150 ps | 143.1 ps | sign-off clocks, runs/22 |
+| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns (design target 0.55 ns) | **skew missed**: 2.269 / 0.613 ns at slow (runs/20: 2.139 / 0.447); 1.100 / 0.362 at fast | scripts/clock_report.py, runs/22 |
+| fs_clk insertion delay / skew | measured (R11) | 1.243 / 0.109 ns at slow | scripts/clock_report.py, runs/22 |
+| static IR drop | 0.5%, the block's share of 2.5% | 0.131% on VDD, 0.109% on VSS, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/22 |
+| idle power against full load | 15% | 13.9% (11.00 against 78.96 mW, typical, sign-off's extracted parasitics) | scripts/idle_power.sh, runs/22 |
+| flops behind clock gates | 90% | 95.4% (9,463 of 9,919) | scripts/check_gating.py, runs/22 |
+| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/22 |
+| layer RC against OpenRCX | 5% per layer | met: Metal2 +1.1%, Metal3 -0.4%, Metal4 -0.6%, Metal5 +2.6% (runs/20: Metal4 -5.8%) | scripts/rc_correlation.py, runs/22 |
+| 1,000 worst endpoints, global route against extracted | 150 ps | **317 beyond**, median -10 ps, -503 to +768 ps (runs/20: 288) | scripts/rc_correlation.py, runs/22 |
+| stage margins | written with basis, and no endpoint that met its margin fails | met: 3.22, 2.18, 0.96, 0.15 ns (derived on runs/18 to 20); runs/22 needs 2.82, 1.54, 0.87, 0.08, and no endpoint that met its margin fails | scripts/stage_margins.py, runs/22 |
+| hold buffers | budget of the plan, about 900 cells | 556 (449 at SRAM inputs, 31 scan shift), 9,079 um2, 0.69% of standard-cell area | scripts/hold_buffers.tcl, runs/22 |
+| RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/22 |
+| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/22 |
+| DRC | clean | pass (kit's main and extra rules, 3 of 3, 4,484 s) | sign-off drc, runs/22 |
+| standard cells | about 31,000 (plan) | 55,944 logic cells, 76,664 placed cells | sign-off size and placement, runs/22 |
+| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/22 |
+| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/22 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes | build/views, runs/22 |
 
-## Release 1.3
+## Release 1.4
 
-The release build started from a fresh clone of commit cf82807 with an
-empty build folder and 8 threads, and reached GDS in 54 minutes. A second
-clone built the same commit at 4 threads (runs/21) and wrote the same
-netlist and the same slack at every endpoint of every stage. The build
-folder was then brought to commit 690f769, which changes no stage input,
-and `make signoff NUM_THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` and
-`make views NUM_THREADS=8` ran on it (runs/20, with the time of each stage,
-the tool versions and the hashes of the synthesized netlist and the GDS).
-`make signoff` exited non-zero, since the layer RC, the endpoint
-correlation and the stage-margin checks failed; the stage-margin table
-was then derived again from this build. Release 1.3 differs from 1.2 in
-the RTL of the sequencer and the command decoder, and supersedes it.
+The release build started from a fresh clone of commit 81f52bd with an
+empty build folder and 8 threads, and `make signoff NUM_THREADS=8
+SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` and `make views NUM_THREADS=8` ran
+on the same build (runs/22, with the time of each stage). The build folder
+was then lost with its machine, and a second fresh clone of the same
+commit built again at 8 threads gave the same ECO, the same sign-off
+figures and the same own-check results. The figures here are those of
+the second build. `make signoff` exited non-zero, since the clock and
+endpoint-correlation checks failed. Release 1.4 has the RTL of release
+1.3, with the layer RC measured again, the locked bench, and the written
+reason of the reset crossing mended, and supersedes it.
 
-`signoff run --release` was not run, because coverage, the layer RC and
-the endpoint correlation are open (see Open). 1.3 is therefore released
-from this build **without sign-off**.
+`signoff run --release` was not run, because core_clk skew and the
+endpoint correlation miss (see Open). 1.4 is therefore released from this
+build **without sign-off**.
 
 To rebuild every view from a checkout:
 
@@ -122,49 +120,43 @@ writes (see Open).
   errs, after every own check, and the clock and idle-power checks fail
   when the extracted SPEF is missing in place of judging estimates.
 - The block is signed off against its 0.5% share of the static drop
-  (0.145% on runs/20), as the locked limits now state.
+  (0.131% on runs/22), as the locked limits now state.
 - The written reason of the reset crossing says what the RTL does: each
   synchronized reset enters the other domain only through a `sync_2ff`,
-  whose flag clears that side's FIFO half synchronously.
-- Sign-off of the release build (runs/20) by the command: 28 checks pass,
-  among them setup and hold in both modes at every corner, slew,
-  capacitance and fanout, clock slew at typical, RTL against netlist,
-  equivalence, gate-level simulation, crossings, DRC, LVS, antenna,
-  routing, power and IR drop. Coverage is open (see Open).
-- Hold buffering at its cause (runs/17 and 18): 606 hold buffers on
-  runs/20, 3,787 on runs/15.
-- core_clk skew with margin: 0.447 ns at slow on runs/20 against the
-  specification's 0.6 ns and the design target of 0.55 ns (0.532 on
-  runs/18, 0.593 on runs/15), with the insertion delay at 2.139 ns
-  (doc/flow_setup.rst).
+  and the core side holds its FIFO halves clear while `fs_active` is low.
+- Sign-off of the release build (runs/22) by the command: SIGNOFF PASS,
+  29 checks, among them setup and hold in both modes at every corner,
+  slew, capacitance and fanout, clock slew at typical, coverage (97.958%
+  of lines, 95.508% of branches), RTL against netlist, equivalence,
+  gate-level simulation, crossings, DRC, LVS, antenna, routing, power and
+  IR drop.
+- Layer RC within 5% of OpenRCX on every layer (runs/22). The open sides
+  of a wire now take the metal below and above with 0.3 um beside a
+  crossing wire, and the length is the one that OpenRCX extracts
+  (doc/flow_setup.rst, Layer RC).
+- Hold buffering at its cause (runs/17 and 18): 556 hold buffers on
+  runs/22, 3,787 on runs/15.
 - The ECO counts fanout as sign-off does, without antenna diodes, and
   holds nets that pass 8 loads only through diodes out of `repair_design`.
-- Own targets met on the release build: core_clk insertion delay and
-  skew, idle power (14.1%), gated-flop share, cell lists, stage margins
-  with the table derived again, scan flush through all 8 chains, the
-  four-state reset check, the coverage stand-in, the views check, and the
-  floorplan and scan check in CI.
+- Own targets met on the release build: core_clk insertion delay, the
+  layer RC, idle power (13.9%), gated-flop share, cell lists, stage
+  margins, scan flush through all 8 chains, the four-state reset check,
+  the views check, and the floorplan and scan check in CI.
 - The reset cases of both design reviews (R1 to R18) have bench runs that
   pass (doc/design_review.rst).
 
 ## Open
 
-- Coverage (`tool:` row in `signoff/pending`): the command builds the
-  bench with `--coverage-line --output-split-cfuncs 1000`, and Verilator
-  5.046 then splits the locked bench's initial block and leaves a trigger
-  variable undeclared, so the C++ does not compile. The same build
-  without the split compiles. `scripts/coverage.sh` (`make
-  check-coverage`, in CI) stands in with the same runs: line 93.5%,
-  branch 93.7%. It counts constant functions that the command leaves
-  out, and does not judge the toggles of the SRAM and clock-gate
-  wrappers.
-- Layer RC: Metal4 is estimated -5.8% from OpenRCX on runs/20, beyond
-  the 5% target (-4.1% on runs/18, -4.7% to -4.9% on runs/11, 14 and 15,
-  -5.4% on the trial runs/12).
-  The miss was not analysed.
-- Endpoint correlation: 288 of the 1,000 worst endpoints lie beyond
-  150 ps of extracted slack on runs/20 (441 on runs/18), 229 worse at the
-  global route than extracted and 59 better. The largest gaps of this
+- core_clk skew: 0.613 ns at slow on runs/22, beyond the 0.6 ns of the
+  specification (0.447 on runs/20; 0.362 at fast). The latest sink is a
+  coarse-array PE accumulator behind the coarse array's clock gate, at
+  2.269 ns (2.139 on runs/20), and the earliest a refine chroma register
+  at 1.657 ns. This is the first clock tree built with the new layer
+  values. The cause of the later coarse-array branch was not analysed,
+  and no ECO was run on it.
+- Endpoint correlation: 317 of the 1,000 worst endpoints lie beyond
+  150 ps of extracted slack on runs/22 (288 on runs/20), 173 worse at the
+  global route than extracted and 144 better. The largest gaps of this
   build were not analysed. On earlier builds the estimate read short
   nets across a GCell edge at 2 to 3 times their extracted capacitance,
   long nets spread 0.76 to 1.25 times their estimate with their coupling,
@@ -174,13 +166,12 @@ writes (see Open).
   10 (runs/12), and a 0.5 ns transition limit at the global route
   (runs/16, a trial not taken into the flow).
 - The stage margins at placement, the clock tree and the detailed route
-  rest on runs/20 alone, because runs/21 routed identically; the largest
-  optimism, at WQM's address inputs, rose from runs/18 and was not
-  analysed.
+  rest on runs/20 alone, because runs/21 routed identically. Runs/22
+  needed less at every stage.
 - Two clean builds can synthesize netlists that differ in the names of
   six buffers (`insbuf` on the kept copies of `held_odd` in the DCT and
   IDCT dot-product units, runs/18 and 19). The two builds of cf82807
-  wrote the same netlist. The release record gives the hash of the
+  wrote the same netlist, as did the two builds of 81f52bd. The release record gives the hash of the
   netlist, so that a rebuild can be compared.
 - The full-load window of the idle-power check is a B picture, in which
   the inverse quantizer, the IDCT and the reconstruction do not run (B
@@ -199,8 +190,10 @@ writes (see Open).
   the full-size picture, above the 2,800 of a mid-row interval; the
   average over the picture is 2,320.9 (runs/20).
 - A picture whose first MACROBLOCK packet is taken at the first
-  `core_clk` edge after the fall of `fs_rst_n` may be kept or abandoned,
-  as the synchronizer resolves (doc/interface.rst, Resets).
+  `core_clk` edge after the fall of `fs_rst_n`, or during an earlier fs
+  reset whose release the core samples at the edge where `fs_rst_n`
+  falls again, may be kept or abandoned, as the synchronizer resolves
+  (doc/interface.rst, Resets).
 - The block is 1.8 times the planned cell count (55,944 logic cells
   against about 31,000), so the die is 2,370 x 1,580 um rather than the
   planned 2,030 to 2,140 um wide core (runs/01). The locked cell limit
@@ -217,11 +210,9 @@ Icarus Verilog, KLayout, Python 3 and the machine's sign-off command
 from `$PDK_ROOT/ihp-sg13g2`.
 
 - `make ci` is the test command that `.ci/run` calls: lock, design, bench,
-  coverage and mutants in sign-off, the coverage stand-in with its failing
-  case, the flow through global placement with its own checks, the early
-  sign-off run on the placed database, and the floorplan and scan check.
-  Coverage stays open in sign-off (see Open), which the pending list
-  allows, so CI passes on the stand-in.
+  coverage and mutants in sign-off, the flow through global placement with
+  its own checks, the early sign-off run on the placed database, and the
+  floorplan and scan check.
 - `make gds` runs synthesis to GDS: floorplan, power grid, global
   placement with scan stitching, placement, clock tree, global route,
   detailed route, an ECO on the routed database, fill and GDS. Each stage
