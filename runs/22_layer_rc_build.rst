@@ -110,7 +110,7 @@ and the final database read -0.026 ns (TNS -0.164 ns) in the flow's own
 extraction, which times the flow constraints with the scan inputs free.
 
 The machine was then replaced and the build folder lost. A second fresh
-clone of 81f52bd ran the same steps at 8 threads (synthesis to GDS 09:34
+clone of 81f52bd ran the same steps at 8 threads as run 23 (synthesis to GDS 09:34
 to 11:15, sign-off to 13:07, on a slower host). It reported the same 97
 endpoints and the same three resized cells in the ECO, and the same
 sign-off figures to the last digit, so the figures below are those of the

@@ -239,3 +239,13 @@ Each run has its own record beside this file.
      - 0
      - 2,185,978 with SRAMs
      - 22_layer_rc_build.rst
+   * - 23 second build of the release commit, after the machine was replaced
+     - 81f52bd
+     - sign-off, PASS; own checks as run 22
+     - +0.258 (func, slow, extracted), same as run 22
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0
+     - same cells as run 22
+     - 22_layer_rc_build.rst

@@ -77,9 +77,9 @@ empty build folder and 8 threads, and `make signoff NUM_THREADS=8
 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` and `make views NUM_THREADS=8` ran
 on the same build (runs/22, with the time of each stage). The build folder
 was then lost with its machine, and a second fresh clone of the same
-commit built again at 8 threads gave the same ECO, the same sign-off
-figures and the same own-check results. The figures here are those of
-the second build. `make signoff` exited non-zero, since the clock and
+commit built again at 8 threads (runs/23) gave the same ECO, the same
+sign-off figures and the same own-check results. The figures here are
+those of the second build. `make signoff` exited non-zero, since the clock and
 endpoint-correlation checks failed. Release 1.4 has the RTL of release
 1.3, with the layer RC measured again, the locked bench, and the written
 reason of the reset crossing mended, and supersedes it.
