@@ -360,13 +360,13 @@ through an fs reset.
        macroblock starts. A picture that has not started is kept with its
        MACROBLOCK packets and is processed in full after the reset. So a
        PICTURE taken after the fall is never lost. A picture is abandoned
-       if its first MACROBLOCK packet was taken before the fall, or during
-       an earlier fs reset whose release the core sampled before this
+       if its first MACROBLOCK packet was taken before the fall and the
+       core had sampled the release of the previous fs reset before the
        fall. It is kept if that packet was taken at the second edge after
-       the fall or later, or during an earlier fs reset whose release the
-       core had not sampled when ``fs_rst_n`` fell again. Where the packet is taken at
-       the first edge after the fall, or the fall meets the sampling edge,
-       either can happen.
+       the fall or later, or if the core had not sampled the release of
+       the previous fs reset when ``fs_rst_n`` fell. Where the packet is
+       taken at the first edge after the fall, or the fall meets the
+       sampling edge, either can happen.
        A coefficient word already on ``coef_data`` stays until the VLC
        takes it. If the abandoned picture had a packet open, its header
        sent and its last word not, the block then sends one abort word

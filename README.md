@@ -190,9 +190,9 @@ writes (see Open).
   the full-size picture, above the 2,800 of a mid-row interval; the
   average over the picture is 2,320.9 (runs/20).
 - A picture whose first MACROBLOCK packet is taken at the first
-  `core_clk` edge after the fall of `fs_rst_n`, or during an earlier fs
-  reset whose release the core samples at the edge where `fs_rst_n`
-  falls again, may be kept or abandoned, as the synchronizer resolves
+  `core_clk` edge after the fall of `fs_rst_n`, or before a fall that
+  meets the edge where the core samples the release of the previous fs
+  reset, may be kept or abandoned, as the synchronizer resolves
   (doc/interface.rst, Resets).
 - The block is 1.8 times the planned cell count (55,944 logic cells
   against about 31,000), so the die is 2,370 x 1,580 um rather than the
