@@ -122,14 +122,14 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 
 # CLOCK TREE WITH REPAIR
 $(BUILD)/6_cts.sha: FORCE | $(BUILD)/5_place.odb
-	$(call content_hash,$(BUILD)/5_place.odb flow/cts.tcl flow/scan_order.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/5_place.odb flow/cts.tcl flow/scan_order.tcl flow/routing_layers.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
 	$(RUN_OPENROAD) -log $(BUILD)/6_cts.log flow/cts.tcl
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNAS
 $(BUILD)/7_grt.sha: FORCE | $(BUILD)/6_cts.odb
-	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/routing_layers.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
 	$(RUN_OPENROAD) -log $(BUILD)/7_grt.log flow/global_route.tcl

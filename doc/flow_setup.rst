@@ -288,9 +288,15 @@ builds, in this order:
 - A buffer that is the only load of another buffer is taken out of the
   latest branches, and a buffer is put in front of the earliest branches,
   towards a spread of 0.36 ns at the slow corner on the placement
-  estimate. Branches that clock a register in a gate enable's fan-in keep
-  their delay. The spread grew by 0.07 to 0.15 ns to the global route in
-  the trials of run 17.
+  estimate plus each clock pin's route delay. Branches that clock a
+  register in a gate enable's fan-in keep their delay. The route delay is
+  the difference between a pin's arrival on a global route of the whole
+  design and on the placement estimate. It is needed because the SRAMs
+  block Metal2 to Metal4, so a clock net that crosses one north to south
+  routes around it. On run 22 the coarse array's clock nets across the
+  decimated-window SRAM had two to four times their estimated
+  capacitance, their branch was padded as early, and at extraction it
+  held the latest register of core_clk.
 - Each SRAM clock pin loses the delay buffers of its own chain, from the
   SRAM end, down to the earliest register. The SRAMs then meet part of
   their input hold (up to 0.75 ns at slow) with the tree, and their read

@@ -238,7 +238,7 @@ report_clock_latency -clocks {core_clk fs_clk} -scenes fast -digits 3
 
 # CLOCK ARRIVALS
 # The branches are trimmed on the latest arrival of core_clk at the slow
-# corner, with the parasitics estimated from placement.
+# corner, estimated from placement, plus the route delay of each clock pin.
 proc late_clock_arrival {pin} {
   set arrival 0.0
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -250,6 +250,40 @@ proc late_clock_arrival {pin} {
   }
   $paths finish
   return $arrival
+}
+
+# ROUTE DELAY
+# The SRAMs block Metal2 to Metal4, so a clock net that crosses one north
+# to south has no vertical layer over it and routes around it. Nets of the
+# coarse array's gated trees that cross the decimated-window SRAM took two
+# to four times the capacitance of a placement estimate, so their branch
+# looked early here, was padded, and ended the latest of the tree. The
+# design is routed once, and each clock pin keeps the difference between
+# its arrival on that route and on the placement estimate.
+source flow/routing_layers.tcl
+foreach corner {slow fast} {
+  source $::env(SETUP_DIR)/layer_rc_global_route_$corner.tcl
+}
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set route_delays {}
+foreach pin [sta::all_registers -clock_pins] {
+  dict set route_delays [get_full_name $pin] [late_clock_arrival $pin]
+}
+foreach corner {slow fast} {
+  source $::env(SETUP_DIR)/layer_rc_$corner.tcl
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  dict set route_delays [get_full_name $pin] [expr {[dict get $route_delays [get_full_name $pin]] - [late_clock_arrival $pin]}]
+}
+
+proc clock_arrival {pin} {
+  set name [get_full_name $pin]
+  set route_delay [expr {[dict exists $::route_delays $name] ? [dict get $::route_delays $name] : 0.0}]
+  return [expr {[late_clock_arrival $pin] + $route_delay}]
 }
 
 # Register and SRAM clock pins below a clock net, through buffers and gates
@@ -281,7 +315,7 @@ proc register_arrivals {} {
   foreach pin [sta::all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match RM_IHPSG13_* $master] && ![string match sg13g2_slgcp_* $master]} {
-      set arrival [late_clock_arrival $pin]
+      set arrival [clock_arrival $pin]
       if {$arrival > 0.0} {
         dict set arrivals [get_full_name $pin] $arrival
       }
@@ -332,8 +366,7 @@ puts [format "register clock pins at slow: earliest %.3f ns, latest %.3f ns" $ea
 
 # LATE BRANCHES
 # The tree is held to a spread of 0.36 ns between the earliest and latest
-# register at this stage, which grows by about 0.07 ns to the global route
-# and again to extraction. A buffer that is the only load of another buffer
+# register at this stage. A buffer that is the only load of another buffer
 # only pads its branch. It is taken out of the latest branch first, while
 # every sink below it stays no earlier than the earliest register. A gated
 # tree keeps its root buffer, since its driver is the gate.
@@ -375,7 +408,7 @@ while 1 {
   incr taken
   sta::worst_slack_cmd max
   foreach sink $sinks {
-    dict set arrivals $sink [late_clock_arrival [get_pins $sink]]
+    dict set arrivals $sink [clock_arrival [get_pins $sink]]
   }
 }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -428,7 +461,7 @@ while {$padded < 40} {
   incr padded
   sta::worst_slack_cmd max
   foreach sink $sinks {
-    dict set arrivals $sink [late_clock_arrival [get_pins $sink]]
+    dict set arrivals $sink [clock_arrival [get_pins $sink]]
   }
   lassign [arrival_range $arrivals $sinks] first last
   puts [format "early branch: buffer before %s, %d sinks now %.3f to %.3f ns" [$inst getName] [llength $sinks] $first $last]
@@ -467,7 +500,7 @@ foreach sram_net $sram_nets {
     lappend chain $driver
     set net [[$driver findITerm A] getNet]
   }
-  set spare [expr {[late_clock_arrival [get_pins [lindex [split $names ,] 0]]] - $earliest}]
+  set spare [expr {[clock_arrival [get_pins [lindex [split $names ,] 0]]] - $earliest}]
   set taken 0
   foreach buffer $chain {
     set delay [expr {[late_clock_arrival [get_pins [$buffer getName]/X]] - [late_clock_arrival [get_pins [$buffer getName]/A]]}]
