@@ -17,6 +17,12 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # ELECTRICAL REPAIR
+# The estimate reads a long net's capacitance 0.73 to 1.3 times what
+# extraction finds, and a size-1 driver turns that into up to 0.5 ns of
+# slack on the net's paths. The kit's own limit of 2.5 ns leaves such
+# drivers, so repair here holds every transition to 0.5 ns. This flow-only
+# limit is not in the constraints that sign-off reads.
+set_max_transition 0.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
