@@ -34,6 +34,66 @@ foreach inst [$block getInsts] {
 }
 # Each repair runs only where the extracted database misses.
 global_route -start_incremental
+
+# CLOCK LEAVES ACROSS AN SRAM
+# The SRAMs block Metal2 to Metal4, so a leaf net with registers on both
+# sides of one, north and south, routes around its end. On run 24 nine
+# registers north of the decimated-window SRAM, on two leaves of a coarse
+# array gated tree, saw up to 161 ps of clock slew at typical, against 150.
+# The registers across an SRAM from their leaf buffer move to a copy of
+# that buffer amid them, fed from the leaf's own input, so they keep their
+# number of stages.
+set srams [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  set load_masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [llength [lsearch -all $load_masters sg13g2_buf_*]] > 0} {
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  if {![string match sg13g2_buf_* [[[$feed getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach sram $srams {
+    set box [$sram getBBox]
+    if {$driver_x <= [$box xMin] || $driver_x >= [$box xMax]} {
+      continue
+    }
+    set far {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {$x > [$box xMin] && $x < [$box xMax] &&
+          (($driver_y < [$box yMin] && $y > [$box yMax]) || ($driver_y > [$box yMax] && $y < [$box yMin]))} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / [llength $far]}]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_leaf_$leaf_copies]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clknet_eco_leaf_$leaf_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "ECO clock leaf [$net getName]: [llength $far] registers across [$sram getName] moved to [$copy getName]"
+    incr leaf_copies
+  }
+}
+puts "ECO clock leaf copies: $leaf_copies"
 # The fanout count is left out, because it crashes this OpenSTA build.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO electrical violations before repair: $electrical"
