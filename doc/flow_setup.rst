@@ -528,6 +528,13 @@ median comes to -5 ps and the range to -468 ps and +229 ps, but 184
 endpoints remain beyond 150 ps (151 below, 33 above). New layer values
 alone will therefore not meet the slack target.
 
+The spread that remains comes from single nets, and a size-1 driver
+turns a long net's error into a large gap. The global route's electrical
+repair therefore holds every transition to 0.5 ns, a limit that only the
+flow sets (the kit's own is 2.5 ns). On run 24 it resized 2,224 cells and
+added 3,076 buffers, 2.1% of area at the global route, and the endpoints
+beyond 150 ps fell to 154, from 317 on run 22 without it.
+
 Stage margins
 -------------
 
@@ -711,32 +718,26 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- 317 of the 1,000 worst endpoints lie beyond 150 ps on run 22 (median
-  -10 ps, from -503 to +768 ps; 173 worse at the global route than
-  extracted and 144 better; not analysed further). 288 lay beyond on run
-  20 (median +50 ps, from -418 to +1,079 ps). 441 lay beyond on run 18 (median
-  -1 ps, from -906 to +389 ps; 221 worse at the global route, 220 better,
-  the largest at the refine's chroma taps and the coarse array's gate
-  enables). 389 lay beyond on run 15 (median +37 ps, from -774 to +367
-  ps), 413 on run 14 and 317 on run 11. On run
-  15, 275 read worse at the global route than extracted and 114 better.
-  The largest gaps, about 0.8 ns, are clock-gate enables of the
-  window-fill and coarse-array gate clones, whose paths run through long
-  nets of weak drivers.
-- The estimate joins each pin to the centre of its GCell (7.2 um) on the
+- 154 of the 1,000 worst endpoints lie beyond 150 ps on run 24 (median
+  -3 ps, from -197 to +313 ps; 139 worse at the global route than
+  extracted and 15 better), with the 0.5 ns transition limit at the
+  global route. Where extraction is worse, the largest gaps are the
+  command decoder's matrix index and queue tail and the refine's chroma
+  ``formed`` registers. Run 22,
+  without the limit, had 317 beyond (median -10 ps, from -503 to
+  +768 ps), run 20 288, run 18 441, run 15 389, run 14 413 and run 11
+  317.
+- What is left is mostly pessimism of the estimate (139 of 154), which
+  the net-by-net diagnosis of runs 14 and 22 puts on short nets. The
+  paths of run 24 were not compared net by net. The estimate joins each pin to the centre of its GCell (7.2 um) on the
   layer above the pin, and GCell centres to each other. A two-pin net
   whose pins are under 8 um apart but in neighbouring GCells reads 1.9 fF
   against 0.6 to 1.0 fF extracted, since it gains a whole GCell step, and
   two-pin nets over 64 um read 7% low. The Metal2 value at the global route
-  (0.608 of the routed one) holds the total, not this spread. Nets over
-  8 fF spread 0.76 to 1.31 times their estimate with their coupling (run
-  14, 10th to 90th percentile), which no layer value carries. On run 10
-  each net's OpenRCX total, put in place of its estimate, brought all
-  1,000 endpoints within 150 ps.
-- A weak driver turns that spread into a large gap. The kit's transition
-  limit is 2.5 ns, and a ``nor4_1`` at 1.9 ns of slew gave 216 ps of one
-  endpoint's gap on run 14. A 0.5 ns limit at the global route (run 16)
-  left 269 endpoints beyond 150 ps, against 412 on the same comparison of
-  run 14, and cut the largest gap to 259 ps (786 ps on run 14's final
-  database), for 2.1% more area and 3,000 buffers. It is not in the flow.
+  (0.608 of the routed one) holds the total, not this spread. On run 22
+  nets under 2 fF on the paths beyond 150 ps read a median 1.64 times
+  their extraction, and nets over 10 fF 0.73 to 1.3 times it (10th to
+  90th percentile), which no layer value carries. On run 10 each net's
+  OpenRCX total, put in place of its estimate, brought all 1,000
+  endpoints within 150 ps.
 - Hold, the fast corner and the shift mode are not part of either check.

@@ -56,7 +56,7 @@ foreach net [$block getNets] {
     continue
   }
   set feed [[$driver findITerm A] getNet]
-  if {![string match sg13g2_buf_* [[[$feed getFirstOutput] getInst] getMaster] getName]]} {
+  if {![string match sg13g2_buf_* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} {
     continue
   }
   lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
