@@ -45,6 +45,7 @@ global_route -start_incremental
 # number of stages.
 set srams [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
 set leaf_copies 0
+set feeds {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -91,9 +92,51 @@ foreach net [$block getNets] {
     }
     puts "ECO clock leaf [$net getName]: [llength $far] registers across [$sram getName] moved to [$copy getName]"
     incr leaf_copies
+    if {[lsearch -exact $feeds $feed] < 0} {
+      lappend feeds $feed
+    }
   }
 }
 puts "ECO clock leaf copies: $leaf_copies"
+
+# A feed that took copies can pass the fanout of 8, and the fanout repair
+# below would put a weak buffer into the tree. Its loads are shared instead,
+# from one end of their spread to the other, with copies of its driver
+# beside it, fed from the driver's input.
+set feed_copies 0
+foreach feed $feeds {
+  set loads [lsearch -all -inline -not -exact [$feed getITerms] [$feed getFirstOutput]]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set driver [[$feed getFirstOutput] getInst]
+  set driver_input [[$driver findITerm A] getNet]
+  set shares [expr {([llength $loads] + 7) / 8}]
+  if {[llength [$driver_input getITerms]] + $shares - 2 > 8} {
+    error "[$driver getName] has [llength $loads] loads, and its own feed has no room for a copy"
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lmap entry [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]] {lindex $entry 1}]
+  set size [expr {([llength $loads] + $shares - 1) / $shares}]
+  lassign [$driver getLocation] x y
+  for {set first $size} {$first < [llength $loads]} {incr first $size} {
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_feed_$feed_copies]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clknet_eco_feed_$feed_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $driver_input
+    [$copy findITerm X] connect $copy_net
+    foreach iterm [lrange $loads $first [expr {$first + $size - 1}]] {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr feed_copies
+  }
+}
+puts "ECO clock feed copies: $feed_copies"
 # The fanout count is left out, because it crashes this OpenSTA build.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO electrical violations before repair: $electrical"
