@@ -40,9 +40,11 @@ global_route -start_incremental
 # sides of one, north and south, routes around its end. On run 24 nine
 # registers north of the decimated-window SRAM, on two leaves of a coarse
 # array gated tree, saw up to 161 ps of clock slew at typical, against 150.
-# The registers across an SRAM from their leaf buffer move to a copy of
-# that buffer amid them, fed from the leaf's own input, so they keep their
-# number of stages.
+# Where such a register sees more than 150 ps at slow, the registers across
+# the SRAM from their leaf buffer move to a copy of that buffer amid them,
+# fed from the leaf's own input, so they keep their number of stages. A copy
+# on every leaf that crosses an SRAM, whatever its slew, made the copied
+# registers by the transpose SRAM core_clk's latest (skew 0.602 ns).
 set srams [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
 set leaf_copies 0
 set feeds {}
@@ -74,7 +76,8 @@ foreach net [$block getNets] {
         lappend far $iterm
       }
     }
-    if {[llength $far] == 0} {
+    set slews [lmap iterm $far {get_property [sta::find_pin [$iterm getName]] slew_max}]
+    if {[llength $far] == 0 || [tcl::mathfunc::max {*}$slews] <= 0.150} {
       continue
     }
     set x [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / [llength $far]}]
