@@ -145,15 +145,25 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 $(BUILD)/9_eco.sha: FORCE | $(BUILD)/8_route.odb
 	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
+# The ECO runs twice. The second pass repairs on the extraction of the
+# first, since a clock leaf copied in the first pass has no extracted wire
+# there, and the hold of its registers is seen only in the second.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	EXTRACT_STAGE=8_route $(RUN_OPENROAD) -log $(BUILD)/8_route_extract.log flow/extract.tcl
-	$(RUN_OPENROAD) -log $(BUILD)/9_eco.log flow/eco.tcl
-	cp $(BUILD)/9_eco_local.odb $(BUILD)/9_eco_antennas.odb
-	for round in 1 2 3; do \
-	  $(RUN_OPENROAD) -log $(BUILD)/9_eco_antennas_$$round.log flow/eco_antennas.tcl || exit 1; \
-	  if grep -q '^ECO antennas: none' $(BUILD)/9_eco_antennas_$$round.log; then break; fi; \
+	for pass in first second; do \
+	  input=$$( [ $$pass = first ] && echo 8_route || echo 9_eco_first ); \
+	  suffix=$$( [ $$pass = first ] && echo _first ); \
+	  ECO_INPUT=$$input $(RUN_OPENROAD) -log $(BUILD)/9_eco$$suffix.log flow/eco.tcl || exit 1; \
+	  cp $(BUILD)/9_eco_local.odb $(BUILD)/9_eco_antennas.odb; \
+	  for round in 1 2 3; do \
+	    $(RUN_OPENROAD) -log $(BUILD)/9_eco_antennas$${suffix}_$$round.log flow/eco_antennas.tcl || exit 1; \
+	    if grep -q '^ECO antennas: none' $(BUILD)/9_eco_antennas$${suffix}_$$round.log; then break; fi; \
+	  done; \
+	  $(RUN_OPENROAD) -log $(BUILD)/9_eco_extract$$suffix.log flow/eco_extract.tcl || exit 1; \
+	  if [ $$pass = first ]; then \
+	    for file in .odb .spef _slow.spef _fast.spef; do cp $(BUILD)/9_eco$$file $(BUILD)/9_eco_first$$file; done; \
+	  fi; \
 	done
-	$(RUN_OPENROAD) -log $(BUILD)/9_eco_extract.log flow/eco_extract.tcl
 
 # FILL AND FINAL DATABASE
 $(BUILD)/6_final.sha: FORCE | $(BUILD)/9_eco.odb

@@ -1,5 +1,6 @@
 source flow/read_views.tcl
-read_db $::env(RESULTS)/8_route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "8_route"}]
+read_db $::env(RESULTS)/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach corner {slow fast} {
@@ -12,7 +13,7 @@ set block [ord::get_db_block]
 source flow/wires.tcl
 
 # EXTRACTED PARASITICS
-read_corner_spefs 8_route
+read_corner_spefs $eco_input
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
