@@ -348,7 +348,17 @@ ECO on the routed database
 ``flow/eco.tcl`` takes the routed database and its OpenRCX extraction,
 with the capacitance times 1.12 at the slow corner and 0.88 at the fast
 corner, and repairs only what misses there: slew and capacitance with
-``repair_design``, then setup and hold. A net that ``repair_design`` leaves
+``repair_design``, then setup and hold. Before the repairs, a clock leaf
+whose registers lie across an SRAM from their leaf buffer (north and
+south of it, where no vertical layer passes) and see more than 150 ps of
+clock slew at slow hands those registers to a copy of the buffer amid
+them, fed from the leaf's input. A feed that then passes 8 loads shares
+them with copies of its own driver. On run 24 this took three leaves of
+a coarse-array gated tree from up to 161 ps of clock slew at typical to
+under 94 ps. The ECO runs twice, the second pass on the first pass's
+extraction, because the registers on a new leaf have no extracted clock
+wire in the first pass, and their hold (-0.090 ns at fast on run 24) is
+seen only in the second. A net that ``repair_design`` leaves
 over its slew or capacitance limit gets a ``buf_8`` beside its driver,
 and a net over the fanout of 8 keeps its seven nearest loads and hands the
 rest to a ``buf_4`` amid them. Every other cell is locked while the new and
