@@ -249,3 +249,13 @@ Each run has its own record beside this file.
      - 0
      - same cells as run 22
      - 22_layer_rc_build.rst
+   * - 24 release build with route delays in the clock tree
+     - 2117fbf
+     - sign-off, PASS; own checks miss the endpoint correlation (154) and the detailed-route stage margin
+     - +0.580 (func, slow, extracted)
+     - 0
+     - +0.063 (fast)
+     - 0
+     - 0
+     - 2,232,161 with SRAMs at the global route
+     - 24_route_delay_build.rst

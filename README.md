@@ -10,13 +10,14 @@ across a hierarchy does not apply.
 
 ![routed layout](runs/routed.png)
 
-Status: **release 1.4, not signed off.** The release build (runs/22,
-a clean build of commit 81f52bd, with sign-off and views on the same
-build) ends **SIGNOFF PASS** by the sign-off command: 29 checks pass.
-Among the own checks, core_clk skew (0.613 ns at slow against 0.6 ns)
-and the endpoint correlation (317 of 1,000 beyond 150 ps) miss, so the
-design is not signed off. `runs/signoff.csv` holds the release build's
-sign-off figures.
+Status: **release 1.5, not signed off.** The release build (runs/24,
+the tree of commit 2117fbf, with sign-off and views on the same build)
+ends **SIGNOFF PASS** by the sign-off command: 29 checks pass. core_clk
+skew is within the specification again (0.532 ns at slow, 0.368 ns at
+fast). Among the own checks, the endpoint correlation (154 of 1,000
+beyond 150 ps) and the detailed-route stage margin miss, so the design
+is not signed off. `runs/signoff.csv` holds the release build's sign-off
+figures.
 
 ## RTL freeze
 
@@ -36,57 +37,59 @@ the flow. The outline is fixed with the freeze:
 
 ## Targets against results
 
-Layout figures come from the release build (runs/22: commit 81f52bd, see
-Release 1.4) and its sign-off run on the same build.
+Layout figures come from the release build (runs/24: the tree of commit
+2117fbf, see Release 1.5) and its sign-off run on the same build.
 
 | target | limit | result | run |
 |---|---|---|---|
-| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/22 |
-| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 4,270, live source at 25 frames/s | sign-off bench, `+test=lowdelay +row_cycles=11652`, runs/22 |
+| macroblock period, B picture (`bench_mb_cycles`) | 2,800 cycles | 2,287 | sign-off bench, `+test=workload`, runs/24 |
+| low-delay latency (`bench_mb_latency`) | 11,200 cycles | 4,270, live source at 25 frames/s | sign-off bench, `+test=lowdelay +row_cycles=11652`, runs/24 |
 | 720x576 B picture, two references, average macroblock period | 2,913 cycles (25 frames/s) | 2,320.9, every word checked | `make full-picture` on cf82807, runs/20 |
 | low-delay latency on 45-macroblock rows, live source | 11,200 cycles | 4,289 | `make full-picture` on cf82807, runs/20 |
-| bench runs | 12 pass | 12 pass, among them MACROBLOCK packets paced behind the output and a PICTURE taken during an fs reset | sign-off bench, runs/22 |
-| line and branch coverage | 90% | 97.958% of lines (2,735 of 2,792), 95.508% of branches (1,127 of 1,180) | sign-off coverage, runs/22 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants, runs/22 |
-| setup, both modes, every corner, extracted | 0 ns | met, +0.258 ns at slow (func) | sign-off slack, runs/22 |
-| hold, both modes, every corner | 0 ns | met, +0.043 ns at fast | sign-off slack, runs/22 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/22 |
-| clock slew at typical | 150 ps | 143.1 ps | sign-off clocks, runs/22 |
-| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns (design target 0.55 ns) | **skew missed**: 2.269 / 0.613 ns at slow (runs/20: 2.139 / 0.447); 1.100 / 0.362 at fast | scripts/clock_report.py, runs/22 |
-| fs_clk insertion delay / skew | measured (R11) | 1.243 / 0.109 ns at slow | scripts/clock_report.py, runs/22 |
-| static IR drop | 0.5%, the block's share of 2.5% | 0.131% on VDD, 0.109% on VSS, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/22 |
-| idle power against full load | 15% | 13.9% (11.00 against 78.96 mW, typical, sign-off's extracted parasitics) | scripts/idle_power.sh, runs/22 |
-| flops behind clock gates | 90% | 95.4% (9,463 of 9,919) | scripts/check_gating.py, runs/22 |
-| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/22 |
-| layer RC against OpenRCX | 5% per layer | met: Metal2 +1.1%, Metal3 -0.4%, Metal4 -0.6%, Metal5 +2.6% (runs/20: Metal4 -5.8%) | scripts/rc_correlation.py, runs/22 |
-| 1,000 worst endpoints, global route against extracted | 150 ps | **317 beyond**, median -10 ps, -503 to +768 ps (runs/20: 288) | scripts/rc_correlation.py, runs/22 |
-| stage margins | written with basis, and no endpoint that met its margin fails | met: 3.22, 2.18, 0.96, 0.15 ns (derived on runs/18 to 20); runs/22 needs 2.82, 1.54, 0.87, 0.08, and no endpoint that met its margin fails | scripts/stage_margins.py, runs/22 |
-| hold buffers | budget of the plan, about 900 cells | 556 (449 at SRAM inputs, 31 scan shift), 9,079 um2, 0.69% of standard-cell area | scripts/hold_buffers.tcl, runs/22 |
-| RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/22 |
-| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/22 |
-| DRC | clean | pass (kit's main and extra rules, 3 of 3, 4,484 s) | sign-off drc, runs/22 |
-| standard cells | about 31,000 (plan) | 55,944 logic cells, 76,664 placed cells | sign-off size and placement, runs/22 |
-| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/22 |
-| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/22 |
-| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes | build/views, runs/22 |
+| bench runs | 12 pass | 12 pass, among them MACROBLOCK packets paced behind the output and a PICTURE taken during an fs reset | sign-off bench, runs/24 |
+| line and branch coverage | 90% | 97.958% of lines (2,735 of 2,792), 95.508% of branches (1,127 of 1,180) | sign-off coverage, runs/24 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 | sign-off mutants, runs/24 |
+| setup, both modes, every corner, extracted | 0 ns | met, +0.580 ns at slow (func) | sign-off slack, runs/24 |
+| hold, both modes, every corner | 0 ns | met, +0.063 ns at fast | sign-off slack, runs/24 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off electrical, runs/24 |
+| clock slew at typical | 150 ps | met (under 94 ps on the flow's extraction of the same database) | sign-off clocks, runs/24 |
+| core_clk insertion delay / skew, extracted | 2.7 / 0.6 ns (design target 0.55 ns) | met: 2.170 / 0.532 ns at slow (runs/22: 2.269 / 0.613); 1.107 / 0.368 at fast | scripts/clock_report.py, runs/24 |
+| fs_clk insertion delay / skew | measured (R11) | 1.238 / 0.100 ns at slow | scripts/clock_report.py, runs/24 |
+| static IR drop | 0.5%, the block's share of 2.5% | 0.128% on VDD, 0.107% on VSS, fed at the chip's TopMetal2 crossings every 100 um | sign-off ir, runs/24 |
+| idle power against full load | 15% | 13.9% (11.08 against 79.52 mW, typical, sign-off's extracted parasitics) | scripts/idle_power.sh, runs/24 |
+| flops behind clock gates | 90% | 95.4% (9,463 of 9,919) | scripts/check_gating.py, runs/24 |
+| instances from the generated cell lists | all | all | scripts/check_cell_lists.py, runs/24 |
+| layer RC against OpenRCX | 5% per layer | met: Metal2 +0.7%, Metal3 -1.5%, Metal4 -1.2%, Metal5 +3.2% | scripts/rc_correlation.py, runs/24 |
+| 1,000 worst endpoints, global route against extracted | 150 ps | **154 beyond**, median -3 ps, -197 to +313 ps (runs/22: 317) | scripts/rc_correlation.py, runs/24 |
+| stage margins | written with basis, and no endpoint that met its margin fails | **detailed-route margin missed**: runs/24 needs 2.29, 1.47, 0.66, 0.70 ns against the table's 3.22, 2.18, 0.96, 0.15 (derived on runs/18 to 20); no endpoint that met its margin fails | scripts/stage_margins.py, runs/24 |
+| hold buffers | budget of the plan, about 900 cells | 597 (481 at SRAM inputs, 34 scan shift), 9,687 um2, 0.71% of standard-cell area | scripts/hold_buffers.tcl, runs/24 |
+| RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/24 |
+| LVS | clean | pass, 14 of 14 | sign-off lvs, runs/24 |
+| DRC | clean | pass (kit's main and extra rules, 3 of 3, 2,897 s) | sign-off drc, runs/24 |
+| standard cells | about 31,000 (plan) | 55,944 logic cells in synthesis, 79,648 placed cells (3,076 buffers from the 0.5 ns transition limit) | sign-off size and placement, runs/24 |
+| scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/24 |
+| four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/24 |
+| hand-off views | GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC | all written by `make views` from the release build; `make check-views` passes | build/views, runs/24 |
 
-## Release 1.4
+## Release 1.5
 
-The release build started from a fresh clone of commit 81f52bd with an
-empty build folder and 8 threads, and `make signoff NUM_THREADS=8
-SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` and `make views NUM_THREADS=8` ran
-on the same build (runs/22, with the time of each stage). The build folder
-was then lost with its machine, and a second fresh clone of the same
-commit built again at 8 threads (runs/23) gave the same ECO, the same
-sign-off figures and the same own-check results. The figures here are
-those of the second build. `make signoff` exited non-zero, since the clock and
-endpoint-correlation checks failed. Release 1.4 has the RTL of release
-1.3, with the layer RC measured again, the locked bench, and the written
-reason of the reset crossing mended, and supersedes it.
+The release build started from a fresh clone of commit 135f199 with an
+empty build folder and 8 threads. It continued from the global route with
+commit 93cc41e, and its ECO stage ran again on the same routed database
+with commits a03bebf to 2117fbf, each time because only that stage's
+inputs had changed, so the folder holds a build of the tree of 2117fbf
+(runs/24, with the time of each stage). `make signoff NUM_THREADS=8
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` and `make views NUM_THREADS=8` ran
+on the same build. `make signoff` exited non-zero, since the endpoint
+correlation and stage-margin checks failed. Release 1.5 has the RTL and
+constraints of release 1.4. The clock tree trims its branches with each
+clock pin's route delay, the global route holds transitions to 0.5 ns,
+and the ECO copies clock leaves across an SRAM and runs in two passes
+(doc/flow_setup.rst). It supersedes release 1.4.
 
-`signoff run --release` was not run, because core_clk skew and the
-endpoint correlation miss (see Open). 1.4 is therefore released from this
-build **without sign-off**.
+`signoff run --release` was not run, because the endpoint correlation and
+the detailed-route stage margin miss (see Open). 1.5 is therefore
+released from this build **without sign-off**.
 
 To rebuild every view from a checkout:
 
@@ -120,11 +123,11 @@ writes (see Open).
   errs, after every own check, and the clock and idle-power checks fail
   when the extracted SPEF is missing in place of judging estimates.
 - The block is signed off against its 0.5% share of the static drop
-  (0.131% on runs/22), as the locked limits now state.
+  (0.128% on runs/24), as the locked limits now state.
 - The written reason of the reset crossing says what the RTL does: each
   synchronized reset enters the other domain only through a `sync_2ff`,
   and the core side holds its FIFO halves clear while `fs_active` is low.
-- Sign-off of the release build (runs/22) by the command: SIGNOFF PASS,
+- Sign-off of the release build (runs/24) by the command: SIGNOFF PASS,
   29 checks, among them setup and hold in both modes at every corner,
   slew, capacitance and fanout, clock slew at typical, coverage (97.958%
   of lines, 95.508% of branches), RTL against netlist, equivalence,
@@ -134,40 +137,40 @@ writes (see Open).
   of a wire now take the metal below and above with 0.3 um beside a
   crossing wire, and the length is the one that OpenRCX extracts
   (doc/flow_setup.rst, Layer RC).
-- Hold buffering at its cause (runs/17 and 18): 556 hold buffers on
-  runs/22, 3,787 on runs/15.
+- Hold buffering at its cause (runs/17 and 18): 597 hold buffers on
+  runs/24, 3,787 on runs/15.
 - The ECO counts fanout as sign-off does, without antenna diodes, and
   holds nets that pass 8 loads only through diodes out of `repair_design`.
-- Own targets met on the release build: core_clk insertion delay, the
-  layer RC, idle power (13.9%), gated-flop share, cell lists, stage
-  margins, scan flush through all 8 chains, the four-state reset check,
-  the views check, and the floorplan and scan check in CI.
+- core_clk skew within 0.6 ns again (runs/24): 0.532 ns at slow and
+  0.368 ns at fast, against 0.613 ns on runs/22. The coarse array's clock
+  nets that cross the decimated-window SRAM route around it, which the
+  placement estimate did not see. The clock tree now trims its branches
+  with each clock pin's route delay, and the ECO gives registers across an
+  SRAM from their leaf a copy of the leaf (doc/flow_setup.rst).
+- Own targets met on the release build: core_clk skew and insertion
+  delay, the layer RC, idle power (13.9%), gated-flop share, cell lists,
+  scan flush through all 8 chains, the four-state reset check, the views
+  check, and the floorplan and scan check in CI.
 - The reset cases of both design reviews (R1 to R18) have bench runs that
   pass (doc/design_review.rst).
 
 ## Open
 
-- core_clk skew: 0.613 ns at slow on runs/22, beyond the 0.6 ns of the
-  specification (0.447 on runs/20; 0.362 at fast). The latest sink is a
-  coarse-array PE accumulator behind the coarse array's clock gate, at
-  2.269 ns (2.139 on runs/20), and the earliest a refine chroma register
-  at 1.657 ns. This is the first clock tree built with the new layer
-  values. The cause of the later coarse-array branch was not analysed,
-  and no ECO was run on it.
-- Endpoint correlation: 317 of the 1,000 worst endpoints lie beyond
-  150 ps of extracted slack on runs/22 (288 on runs/20), 173 worse at the
-  global route than extracted and 144 better. The largest gaps of this
-  build were not analysed. On earlier builds the estimate read short
-  nets across a GCell edge at 2 to 3 times their extracted capacitance,
-  long nets spread 0.76 to 1.25 times their estimate with their coupling,
-  and weak drivers turned that spread into up to 0.9 ns. Four attempts
-  missed the target: layer values of the first route (runs/07, runs/10),
-  sign-off's capacitance spread in every stage (runs/10), tables of run
-  10 (runs/12), and a 0.5 ns transition limit at the global route
-  (runs/16, a trial not taken into the flow).
-- The stage margins at placement, the clock tree and the detailed route
-  rest on runs/20 alone, because runs/21 routed identically. Runs/22
-  needed less at every stage.
+- Endpoint correlation: 154 of the 1,000 worst endpoints lie beyond
+  150 ps of extracted slack on runs/24 (317 on runs/22, 288 on runs/20),
+  139 worse at the global route than extracted and 15 better. The 0.5 ns
+  transition limit at the global route took out most of the optimism.
+  What is left is mostly pessimism, which the diagnosis of earlier builds
+  puts on short nets across a GCell edge and on the coupling spread of
+  long nets; the paths of runs/24 were not compared net by net. Five
+  attempts missed the target (doc/flow_setup.rst, Open points).
+- Detailed-route stage margin: runs/24 needs 0.70 ns against the table's
+  0.15 ns, from the hold buffers that the ECO's second pass puts at SRAM
+  inputs (0.646 ns at `u_pred.u_macro/A_DIN[1]`). No endpoint that met
+  its stage's margin fails, and the table was not derived again.
+- The margin table rests on runs/18 to 20. Runs/24 needs less at
+  placement, the clock tree and the global route, and more at the
+  detailed route (above).
 - Two clean builds can synthesize netlists that differ in the names of
   six buffers (`insbuf` on the kept copies of `held_odd` in the DCT and
   IDCT dot-product units, runs/18 and 19). The two builds of cf82807
