@@ -249,6 +249,46 @@ Each run has its own record beside this file.
      - 0
      - same cells as run 22
      - 22_layer_rc_build.rst
+   * - 24a rebuild of 81f52bd for diagnosis
+     - 81f52bd
+     - GDS, 8 threads, own extraction only
+     - same as run 22
+     - 0
+     - same as run 22
+     - 0
+     - 0
+     - same cells as run 22
+     - 24_route_delay_build.rst
+   * - 24b clock-tree trial, trimming on an incremental global route
+     - flow trial, not kept
+     - global route
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 2,190,402 with SRAMs (skew estimate 0.514 ns)
+     - 24_route_delay_build.rst
+   * - 24c clock-tree trial, route delays
+     - flow of 135f199
+     - global route
+     - +0.063 (global route)
+     - 0
+     - +0.045
+     - 0
+     - n/a
+     - 2,185,202 with SRAMs (skew estimate 0.459 ns)
+     - 24_route_delay_build.rst
+   * - 24d release build before the clock-leaf ECO
+     - 93cc41e
+     - sign-off stopped on clock slew at typical (159.93 ps on 9 pins)
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 2,232,161 with SRAMs at the global route
+     - 24_route_delay_build.rst
    * - 24 release build with route delays in the clock tree
      - 2117fbf
      - sign-off, PASS; own checks miss the endpoint correlation (154) and the detailed-route stage margin
