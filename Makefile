@@ -115,7 +115,7 @@ $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sha
 
 # DETAILED PLACEMENT WITH REPAIR
 $(BUILD)/5_place.sha: FORCE | $(BUILD)/4_gpl.odb
-	$(call content_hash,$(BUILD)/4_gpl.odb flow/place.tcl flow/clock_gates.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/4_gpl.odb flow/place.tcl flow/clock_gates.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 	$(RUN_OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
@@ -129,7 +129,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNAS
 $(BUILD)/7_grt.sha: FORCE | $(BUILD)/6_cts.odb
-	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/routing_layers.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
 	$(RUN_OPENROAD) -log $(BUILD)/7_grt.log flow/global_route.tcl
@@ -143,7 +143,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/9_eco.sha: FORCE | $(BUILD)/8_route.odb
-	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 # The ECO runs twice. The second pass repairs on the extraction of the
 # first, since a clock leaf copied in the first pass has no extracted wire

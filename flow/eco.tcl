@@ -234,6 +234,11 @@ if {[worst_slack -min] < 0.0} {
   repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
 }
 
+# SRAM DIODES
+# Hold buffers at SRAM inputs put the pins on new nets.
+source flow/macro_diodes.tcl
+puts "ECO SRAM diodes added: [llength [add_macro_diodes sram_diode_eco_ 1]]"
+
 # CHANGED CELLS
 # Only new and resized cells may move, so every other cell is locked while
 # the placement is legalized.
@@ -253,6 +258,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+report_macro_diodes 1
 
 # ECO NETS
 # Every net on a changed cell, and every net that gained or lost a pin, for

@@ -38,12 +38,19 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
+
+# SRAM DIODES
+# The clock pins, and the pins that repair has put on new nets.
+source flow/macro_diodes.tcl
+puts "SRAM diodes added: [llength [add_macro_diodes sram_diode_grt_ 1]]"
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
+report_macro_diodes 1
 check_antennas
 estimate_parasitics -global_routing
 

@@ -17,9 +17,16 @@ estimate_parasitics -placement
 
 # SETUP REPAIR
 repair_timing -setup -repair_tns 100
+
+# SRAM DIODES
+# Clock pins get theirs at the global route, once the tree has put them on
+# their leaf nets.
+source flow/macro_diodes.tcl
+puts "SRAM diodes added: [llength [add_macro_diodes sram_diode_ 0]]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_macro_diodes 0
 estimate_parasitics -placement
 
 # REPORTS
