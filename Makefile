@@ -44,7 +44,7 @@ endef
 
 .PHONY: setup synth floorplan pdn global_place place image ci-flow ci check-setup check-setup-fails \
   check-floorplan check-floorplan-fails cts global_route route eco final gds final-image check-clock check-clock-fails \
-  views power-sources signoff hold-buffers release-record full-picture routed-context clean FORCE
+  views power-sources signoff check-antennas check-antennas-fails hold-buffers release-record full-picture routed-context clean FORCE
 
 setup: $(SETUP)/check.txt
 synth: $(BUILD)/1_synth.v
@@ -304,9 +304,25 @@ check-margins-fails: $(BUILD)/6_final.odb
 	  $(STAGE_ENV) $(PYTHON) scripts/stage_margins.py
 	grep -q '^FAIL .*clock tree margin' build/margins_tightened/stage_margins.rpt
 
+# ANTENNAS ON THE GDS
+# check_antennas, and the sign-off command with it, see an SRAM only through
+# its LEF, and the kit's deck passes a gate whose driver joins it only on a
+# higher metal. The GDS is checked with a stricter copy of the kit's deck,
+# written at run time. It takes over half an hour.
+check-antennas: $(BUILD)/6_final.gds
+	scripts/antenna_gds.sh $< $(DESIGN) build/antenna/$(DESIGN)
+
+# A gate on 300 um of Metal2 whose driver joins only on Metal3 must fail.
+check-antennas-fails:
+	mkdir -p build/antenna_case
+	klayout -zz -rd cells_gds=$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds -rd out_gds=build/antenna_case/case.gds \
+	  -r tests/cases/antenna_long_wire.py
+	! scripts/antenna_gds.sh build/antenna_case/case.gds antenna_case build/antenna_case/run > build/antenna_case/report.txt
+	grep -q '^ANTENNA FAIL Ant.b_Metal2 ratio 311 in antenna_case' build/antenna_case/report.txt
+
 OWN_CHECKS = check-gating check-gating-fails check-cells check-cells-fails check-scan check-xcheck \
   check-xcheck-fails check-clock check-clock-fails check-idle-power check-idle-power-fails check-rc check-rc-fails check-margins check-margins-fails \
-  check-views check-views-fails
+  check-views check-views-fails check-antennas check-antennas-fails
 
 # SIGN-OFF
 # The command runs first, so that the clock and idle-power checks read its
