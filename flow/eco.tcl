@@ -237,7 +237,7 @@ if {[worst_slack -min] < 0.0} {
 # SRAM DIODES
 # Hold buffers at SRAM inputs put the pins on new nets.
 source flow/macro_diodes.tcl
-puts "ECO SRAM diodes added: [llength [add_macro_diodes sram_diode_eco_ 1]]"
+add_macro_diodes sram_diode_eco_ 1
 
 # CHANGED CELLS
 # Only new and resized cells may move, so every other cell is locked while

@@ -25,6 +25,16 @@ report_tns -digits 3
 set_max_transition 0.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
+
+# SRAM DIODES
+# The clock pins, and the pins that repair has put on new nets. They go in
+# ahead of timing repair, which then sees their load and the cells that
+# legalization moved for them. Put in after it, they left
+# u_tra.u_macro/A_ADDR[7] at -0.065 ns of hold at the fast corner, where
+# repair had reached +0.051 ns.
+source flow/macro_diodes.tcl
+add_macro_diodes sram_diode_grt_ 1
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
 estimate_parasitics -global_routing
@@ -39,11 +49,6 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
 
-# SRAM DIODES
-# The clock pins, and the pins that repair has put on new nets.
-source flow/macro_diodes.tcl
-puts "SRAM diodes added: [llength [add_macro_diodes sram_diode_grt_ 1]]"
-global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
 

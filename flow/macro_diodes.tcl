@@ -54,20 +54,55 @@ proc nearest_diode {iterm} {
   return $nearest
 }
 
-# A diode for an SRAM pin goes to the first row outside the macro's 5 um
-# halo, below its pin, and one for a gate to the right of the gate. The
-# caller legalizes them.
+# Repair that buffers a pin's net leaves the pin's diode on the driver's
+# side. Such a diode, on a net with no pin to protect, moves to the pin's
+# new net if it lies within reach. Otherwise a new diode goes to the first
+# row outside the macro's 5 um halo, below its pin, or to the right of its
+# gate, and the caller legalizes it.
 proc add_macro_diodes {prefix with_clocks} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set reach [ord::microns_to_dbu 40.0]
   set halo [ord::microns_to_dbu 5.0]
   set row [$master getHeight]
+  set targets [diode_targets $with_clocks]
+  set target_nets {}
+  foreach iterm $targets {
+    dict set target_nets [[$iterm getNet] getId] 1
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[string match sram_diode* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || ![dict exists $target_nets [$net getId]]} {
+        lappend spares $inst
+      }
+    }
+  }
   set added {}
+  set moved 0
   set index 0
-  foreach iterm [diode_targets $with_clocks] {
+  foreach iterm $targets {
     set nearest [nearest_diode $iterm]
     if {$nearest ne "" && $nearest <= $reach} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set spare ""
+    set spare_distance $reach
+    foreach inst $spares {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance <= $spare_distance} {
+        set spare $inst
+        set spare_distance $distance
+      }
+    }
+    if {$spare ne ""} {
+      set spares [lsearch -all -inline -not -exact $spares $spare]
+      [$spare findITerm A] disconnect
+      [$spare findITerm A] connect [$iterm getNet]
+      incr moved
       continue
     }
     set inst [$iterm getInst]
@@ -93,6 +128,7 @@ proc add_macro_diodes {prefix with_clocks} {
     [$diode findITerm A] connect [$iterm getNet]
     lappend added $diode
   }
+  puts "SRAM diodes: [llength $added] added, $moved moved to a new net"
   return $added
 }
 

@@ -22,7 +22,7 @@ repair_timing -setup -repair_tns 100
 # Clock pins get theirs at the global route, once the tree has put them on
 # their leaf nets.
 source flow/macro_diodes.tcl
-puts "SRAM diodes added: [llength [add_macro_diodes sram_diode_ 0]]"
+add_macro_diodes sram_diode_ 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
