@@ -235,9 +235,13 @@ if {[worst_slack -min] < 0.0} {
 }
 
 # SRAM DIODES
-# Hold buffers at SRAM inputs put the pins on new nets.
+# Hold buffers at SRAM inputs put the pins on new nets, which get a diode.
+# A pin whose diode legalization left beyond 40 um keeps it here, since
+# among the locked cells a new diode lands as far away. On the first build
+# with diodes the ECO added 115 of them, 99 pins stayed beyond 40 um, and
+# the incremental global route then stopped on a clock root (GRT-0183).
 source flow/macro_diodes.tcl
-add_macro_diodes sram_diode_eco_ 1
+add_macro_diodes sram_diode_eco_ 1 1
 
 # CHANGED CELLS
 # Only new and resized cells may move, so every other cell is locked while

@@ -58,8 +58,9 @@ proc nearest_diode {iterm} {
 # side. Such a diode, on a net with no pin to protect, moves to the pin's
 # new net if it lies within reach. Otherwise a new diode goes to the first
 # row outside the macro's 5 um halo, below its pin, or to the right of its
-# gate, and the caller legalizes it.
-proc add_macro_diodes {prefix with_clocks} {
+# gate, and the caller legalizes it. With keep_far, a pin whose net has a
+# diode at any distance keeps it.
+proc add_macro_diodes {prefix with_clocks {keep_far 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set reach [ord::microns_to_dbu 40.0]
@@ -84,7 +85,7 @@ proc add_macro_diodes {prefix with_clocks} {
   set index 0
   foreach iterm $targets {
     set nearest [nearest_diode $iterm]
-    if {$nearest ne "" && $nearest <= $reach} {
+    if {$nearest ne "" && ($keep_far || $nearest <= $reach)} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
