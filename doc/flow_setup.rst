@@ -398,6 +398,42 @@ violating net and changed 16 other nets, and in run 15 one round put 2
 diodes on 2 nets and changed 7 others. ``flow/eco_extract.tcl`` then
 checks antennas and routing, writes the ECO database and extracts it.
 
+Antennas
+--------
+
+``check_antennas`` sees an SRAM only through its LEF. It takes each pin's
+gate area, but not the wire inside the macro, which takes up to 41% of
+the kit's cumulative ratio of 200 on the GDS, and it does not know that an
+SRAM output joins its driver only on the pin's Metal2. A route that climbs
+before it reaches an SRAM pin therefore leaves gates exposed that the
+checker passes. On run 24 one net broke the rule on the GDS
+(``u_pred.u_macro/B_ADDR[7]``, 245 on Metal3), and another route moves
+the fault to other nets. Every SRAM pin is therefore protected, whatever
+its route (``flow/macro_diodes.tcl``):
+
+- Every SRAM input, and every gate that an SRAM output drives, gets an
+  ``sg13g2_antennanp`` beside it. The diode of an SRAM pin goes to the
+  first row outside the macro's halo, below the pin, and that of a gate
+  to its right. Legalization then places them.
+- Placement protects every pin except the clock pins, which the tree
+  builder moves to leaf nets. The global route adds the clock pins and
+  the pins that repair has put on new nets, ahead of timing repair, and
+  the ECO adds those of its own hold buffers. A pin with a diode within
+  40 um keeps it, since the router joins a diode that near on Metal2 or
+  Metal3. A diode that a buffer has left on the driver's side, on a net
+  with no pin to protect, moves to the pin's new net when it is that near.
+- ``repair_antennas`` then treats the rest of the block as before.
+
+The GDS is checked by ``scripts/antenna_gds.sh`` (``make
+check-antennas``) with a stricter copy of the kit's antenna deck. The
+kit's deck takes a gate as protected once any diffusion joins its net, on
+any layer, and then allows a ratio of 20000, so it passes a gate whose
+driver joins it only on a higher metal. The copy, written at run time by
+three edits of the kit's deck, counts the metal of each layer unless a
+diffusion joins the gate by that layer, and holds the cumulative sum to
+200. It reads the metal and the gates inside the macros, and it takes
+about 22 minutes on this block at 4 threads.
+
 Correlation with OpenRCX
 ------------------------
 

@@ -299,3 +299,33 @@ Each run has its own record beside this file.
      - 0
      - 2,232,161 with SRAMs at the global route
      - 24_route_delay_build.rst
+   * - 25a first build with SRAM diodes
+     - 4c0cfee
+     - detailed route, stopped at its entry check (hold -0.065 ns)
+     - +0.563 (global route)
+     - 0
+     - -0.065 (fast, global route)
+     - n/a
+     - n/a
+     - not kept (log replaced by run 25b)
+     - 25_sram_diodes.rst
+   * - 25b diodes ahead of timing repair
+     - 6dde449
+     - ECO, stopped by GRT-0183 in its first pass
+     - +0.571 (global route)
+     - 0
+     - +0.042 (global route)
+     - 0
+     - 0
+     - 2,245,827 with SRAMs at the global route
+     - 25_sram_diodes.rst
+   * - 25 ECO adds diodes only on bare nets
+     - 27e436a
+     - GDS; antenna check and sign-off running at this commit
+     - n/a
+     - 0
+     - +0.040 (fast, flow extraction)
+     - 0
+     - 0
+     - 2,245,827 with SRAMs at the global route
+     - 25_sram_diodes.rst

@@ -15,8 +15,9 @@ the tree of commit 2117fbf, with sign-off and views on the same build)
 ends **SIGNOFF PASS** by the sign-off command: 29 checks pass. core_clk
 skew is within the specification again (0.532 ns at slow, 0.368 ns at
 fast). Among the own checks, the endpoint correlation (154 of 1,000
-beyond 150 ps) and the detailed-route stage margin miss, so the design
-is not signed off. `runs/signoff.csv` holds the release build's sign-off
+beyond 150 ps) and the detailed-route stage margin miss, and the GDS of
+runs/24 breaks the antenna rule at one SRAM pin, which the sign-off
+command does not see (see Open), so the design is not signed off. `runs/signoff.csv` holds the release build's sign-off
 figures.
 
 ## RTL freeze
@@ -66,6 +67,7 @@ Layout figures come from the release build (runs/24: the tree of commit
 | RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/24 |
 | LVS | clean | pass, 14 of 14 | sign-off lvs, runs/24 |
 | DRC | clean | pass (kit's main and extra rules, 3 of 3, 2,897 s) | sign-off drc, runs/24 |
+| antenna ratio on the GDS, with the wire and gates inside the SRAMs | 200, cumulative (kit) | **runs/24: 1 net**, `u_pred.u_macro/B_ADDR[7]` at 244 on Metal3; runs/25 with diodes at every SRAM pin: see runs/25_sram_diodes.rst | scripts/antenna_gds.sh, runs/24 rebuilt and runs/25 |
 | standard cells | about 31,000 (plan) | 55,944 logic cells in synthesis, 79,648 placed cells (3,076 buffers from the 0.5 ns transition limit) | sign-off size and placement, runs/24 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/24 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/24 |
@@ -156,6 +158,16 @@ writes (see Open).
 
 ## Open
 
+- Antennas at the SRAM pins. The sign-off antenna check runs
+  `check_antennas`, which sees an SRAM only through its LEF, and passed
+  runs/24, whose GDS has `u_pred.u_macro/B_ADDR[7]` at a cumulative ratio
+  of 244 on Metal3 against 200. The item stays open with a `tool:` row in
+  `signoff/pending`, and `make check-antennas` (a stricter copy of the
+  kit's deck on the GDS) stands in. The flow now puts a diode beside every
+  SRAM input and every gate that an SRAM output drives (doc/flow_setup.rst,
+  Antennas). Runs/25 is the first build with them; its GDS check and
+  sign-off are in runs/25_sram_diodes.rst. Release 1.5's figures above are
+  those of runs/24, without the diodes.
 - Endpoint correlation: 154 of the 1,000 worst endpoints lie beyond
   150 ps of extracted slack on runs/24 (317 on runs/22, 288 on runs/20),
   139 worse at the global route than extracted and 15 better. The 0.5 ns
