@@ -92,5 +92,62 @@ sign-off command and the GDS antenna check then ran on that build.
 Results
 -------
 
-At this commit the GDS antenna check and the sign-off run of this build
-had not finished, so no verdict on the diodes is recorded yet.
+``scripts/antenna_gds.sh`` on the GDS of this build (39 minutes at 4
+threads, beside the sign-off run)::
+
+  antenna faults: 0 gates, 31 rules read
+  ANTENNA PASS build/me_transform/6_final.gds
+
+The sign-off command ran with ``-j 10``, without ``--record``. The own
+checks below ran by hand with the Makefile's commands, on the sign-off
+run's parasitics. The views, the scan flush, the four-state check and the
+failing cases of the own checks did not run on this build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24
+     - run 25
+   * - antenna faults on the GDS (strict deck)
+     - 1 net (244 on Metal3)
+     - 0
+   * - core_clk skew, slow / fast (ns)
+     - 0.532 / 0.368
+     - 0.516 / 0.308
+   * - core_clk insertion delay, slow / fast (ns)
+     - 2.170 / 1.107
+     - 2.182 / 1.057
+   * - fs_clk skew, slow (ns)
+     - 0.100
+     - 0.111
+   * - idle power against full load
+     - 13.9%
+     - 14.0%
+   * - flops behind clock gates
+     - 95.4%
+     - 95.4%
+   * - layer RC, Metal2 to Metal5
+     - +0.7, -1.5, -1.2, +3.2%
+     - +0.5, -1.7, -0.7, +2.4%
+   * - endpoints beyond 150 ps (target 0)
+     - 154
+     - 146
+   * - detailed-route margin needed (table 0.15 ns)
+     - 0.70 ns
+     - 0.97 ns (optimism 0.912 ns at ``u_wqm.u_macro/A_DIN[23]``)
+   * - cell lists
+     - pass
+     - pass
+
+Sign-off (84 minutes, DRC 5,020 s) passed all 29 checks of the design,
+among them antenna, DRC, LVS, setup (+0.591 ns at slow, func) and hold
+(+0.055 ns at fast, shift), IR drop 0.135%. Its verdict is FAIL on one
+item of the record check, since the run was not recorded and
+``runs/signoff.csv`` holds the figures of run 24::
+
+  FAIL  record       16 of 17 items passed, 0 s
+        fail excepted_endpoints: 4088, recorded as 4084 (within 0.02)
+  SIGNOFF FAIL me_transform (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The four more excepted endpoints were not traced.

@@ -321,10 +321,10 @@ Each run has its own record beside this file.
      - 25_sram_diodes.rst
    * - 25 ECO adds diodes only on bare nets
      - 27e436a
-     - GDS; antenna check and sign-off running at this commit
-     - n/a
+     - sign-off, 29 checks pass, record check fails (run not recorded); GDS antenna check passes
+     - +0.591 (func, slow, extracted)
      - 0
-     - +0.040 (fast, flow extraction)
+     - +0.055 (fast)
      - 0
      - 0
      - 2,245,827 with SRAMs at the global route

@@ -67,7 +67,7 @@ Layout figures come from the release build (runs/24: the tree of commit
 | RTL against the final netlist | proved | pass (31 of 32,464 compare points on random cycles) | sign-off rtl, runs/24 |
 | LVS | clean | pass, 14 of 14 | sign-off lvs, runs/24 |
 | DRC | clean | pass (kit's main and extra rules, 3 of 3, 2,897 s) | sign-off drc, runs/24 |
-| antenna ratio on the GDS, with the wire and gates inside the SRAMs | 200, cumulative (kit) | **runs/24: 1 net**, `u_pred.u_macro/B_ADDR[7]` at 244 on Metal3; runs/25 with diodes at every SRAM pin: see runs/25_sram_diodes.rst | scripts/antenna_gds.sh, runs/24 rebuilt and runs/25 |
+| antenna ratio on the GDS, with the wire and gates inside the SRAMs | 200, cumulative (kit) | **runs/24: 1 net**, `u_pred.u_macro/B_ADDR[7]` at 244 on Metal3; runs/25, with a diode at every SRAM pin: none | scripts/antenna_gds.sh, runs/24 rebuilt and runs/25 |
 | standard cells | about 31,000 (plan) | 55,944 logic cells in synthesis, 79,648 placed cells (3,076 buffers from the 0.5 ns transition limit) | sign-off size and placement, runs/24 |
 | scan flush through 8 chains | all | 1,240 / 1,239 flops a chain, pass | scripts/scan_flush.sh, runs/24 |
 | four-state reset check | no unknown control output | pass | tests/xcheck/run.sh, runs/24 |
@@ -165,9 +165,15 @@ writes (see Open).
   `signoff/pending`, and `make check-antennas` (a stricter copy of the
   kit's deck on the GDS) stands in. The flow now puts a diode beside every
   SRAM input and every gate that an SRAM output drives (doc/flow_setup.rst,
-  Antennas). Runs/25 is the first build with them; its GDS check and
-  sign-off are in runs/25_sram_diodes.rst. Release 1.5's figures above are
-  those of runs/24, without the diodes.
+  Antennas). Runs/25, the first build with them (2,444 SRAM diodes, tree
+  of commit 27e436a), passes the GDS check with no fault, and all 29 checks of the sign-off
+  command pass on it (setup +0.591 ns, hold +0.055 ns); the command's
+  record check fails, since that run was not recorded against
+  `runs/signoff.csv`, which holds the figures of runs/24.
+  Its endpoint correlation (146 beyond 150 ps) and detailed-route margin
+  (0.97 ns needed) still miss. No views were written from it, so release
+  1.5's figures above and its views are those of runs/24, without the
+  diodes (runs/25_sram_diodes.rst).
 - Endpoint correlation: 154 of the 1,000 worst endpoints lie beyond
   150 ps of extracted slack on runs/24 (317 on runs/22, 288 on runs/20),
   139 worse at the global route than extracted and 15 better. The 0.5 ns
