@@ -151,3 +151,7 @@ item of the record check, since the run was not recorded and
   SIGNOFF FAIL me_transform (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 The four more excepted endpoints were not traced.
+
+``runs/routed_25.png`` is the routed layout of this build, drawn from its
+GDS with ``scripts/layout_image.py``. The rows of diodes lie along the
+pin edges of the SRAMs, outside their halos.

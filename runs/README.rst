@@ -299,6 +299,16 @@ Each run has its own record beside this file.
      - 0
      - 2,232,161 with SRAMs at the global route
      - 24_route_delay_build.rst
+   * - 24 rebuilt, antenna check on the GDS
+     - 0e053a0
+     - GDS; make check-antennas fails on u_pred.u_macro/B_ADDR[7] (244 on Metal3)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 2,232,161 with SRAMs at the global route
+     - 25_sram_diodes.rst
    * - 25a first build with SRAM diodes
      - 4c0cfee
      - detailed route, stopped at its entry check (hold -0.065 ns)

@@ -173,7 +173,7 @@ writes (see Open).
   Its endpoint correlation (146 beyond 150 ps) and detailed-route margin
   (0.97 ns needed) still miss. No views were written from it, so release
   1.5's figures above and its views are those of runs/24, without the
-  diodes (runs/25_sram_diodes.rst).
+  diodes (runs/25_sram_diodes.rst, layout picture runs/routed_25.png).
 - Endpoint correlation: 154 of the 1,000 worst endpoints lie beyond
   150 ps of extracted slack on runs/24 (317 on runs/22, 288 on runs/20),
   139 worse at the global route than extracted and 15 better. The 0.5 ns
