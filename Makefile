@@ -129,7 +129,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNAS
 $(BUILD)/7_grt.sha: FORCE | $(BUILD)/6_cts.odb
-	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/clock_leaves.tcl flow/routing_layers.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
 	$(RUN_OPENROAD) -log $(BUILD)/7_grt.log flow/global_route.tcl
@@ -143,11 +143,10 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 
 # ECO ON THE ROUTED DATABASE
 $(BUILD)/9_eco.sha: FORCE | $(BUILD)/8_route.odb
-	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/8_route.odb flow/extract.tcl flow/eco.tcl flow/eco_antennas.tcl flow/eco_extract.tcl flow/wires.tcl flow/macro_diodes.tcl flow/clock_leaves.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
-# The ECO runs twice. The second pass repairs on the extraction of the
-# first, since a clock leaf copied in the first pass has no extracted wire
-# there, and the hold of its registers is seen only in the second.
+# A second ECO pass runs only where the first copied a clock leaf. It
+# repairs on the extraction of the first, in which the copy has its wires.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	EXTRACT_STAGE=8_route $(RUN_OPENROAD) -log $(BUILD)/8_route_extract.log flow/extract.tcl
 	for pass in first second; do \
@@ -161,6 +160,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	  done; \
 	  $(RUN_OPENROAD) -log $(BUILD)/9_eco_extract$$suffix.log flow/eco_extract.tcl || exit 1; \
 	  if [ $$pass = first ]; then \
+	    if grep -q '^ECO clock leaf copies: 0$$' $(BUILD)/9_eco_first.log; then break; fi; \
 	    for file in .odb .spef _slow.spef _fast.spef; do cp $(BUILD)/9_eco$$file $(BUILD)/9_eco_first$$file; done; \
 	  fi; \
 	done

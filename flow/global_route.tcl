@@ -16,6 +16,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# CLOCK LEAVES ACROSS AN SRAM
+# Copied here, ahead of every repair, so that the hold repair below and the
+# detailed route see them, and the ECO after the detailed route has no
+# clock change to repair for.
+source flow/clock_leaves.tcl
+global_route -start_incremental
+copy_clock_leaves grt
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # ELECTRICAL REPAIR
 # The estimate reads a long net's capacitance 0.73 to 1.3 times what
 # extraction finds, and a size-1 driver turns that into up to 0.5 ns of
