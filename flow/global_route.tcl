@@ -20,12 +20,14 @@ report_tns -digits 3
 # Copied here, ahead of every repair, so that the hold repair below and the
 # detailed route see them, and the ECO after the detailed route has no
 # clock change to repair for.
+# The design is then routed again in full, since repair_design stops on
+# the parasitics of an incremental route (EST-0104).
 source flow/clock_leaves.tcl
-global_route -start_incremental
-copy_clock_leaves grt
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt
-estimate_parasitics -global_routing
+if {[copy_clock_leaves grt] > 0} {
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
