@@ -129,9 +129,10 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
 
 # GLOBAL ROUTE WITH REPAIR AND ANTENNAS
 $(BUILD)/7_grt.sha: FORCE | $(BUILD)/6_cts.odb
-	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/clock_leaves.tcl flow/routing_layers.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
+	$(call content_hash,$(BUILD)/6_cts.odb flow/global_route.tcl flow/global_route_leaves.tcl flow/clock_leaves.tcl flow/routing_layers.tcl flow/macro_diodes.tcl $(VIEW_INPUTS) $(SDC_FILES),$(NUM_THREADS))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
+	$(RUN_OPENROAD) -log $(BUILD)/7_grt_leaves.log flow/global_route_leaves.tcl
 	$(RUN_OPENROAD) -log $(BUILD)/7_grt.log flow/global_route.tcl
 
 # DETAILED ROUTE

@@ -1,5 +1,5 @@
 source flow/read_views.tcl
-read_db $::env(RESULTS)/6_cts.odb
+read_db $::env(RESULTS)/7_grt_leaves.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach corner {slow fast} {
@@ -15,21 +15,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-# CLOCK LEAVES ACROSS AN SRAM
-# Copied here, ahead of every repair, so that the hold repair below and the
-# detailed route see them, and the ECO after the detailed route has no
-# clock change to repair for.
-# The design is then routed again in full, since repair_design stops on
-# the parasitics of an incremental route (EST-0104).
-source flow/clock_leaves.tcl
-if {[copy_clock_leaves grt] > 0} {
-  detailed_placement
-  global_route -congestion_iterations 50 -congestion_report_file $::env(RESULTS)/7_grt_congestion.rpt -verbose
-  estimate_parasitics -global_routing
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # ELECTRICAL REPAIR
 # The estimate reads a long net's capacitance 0.73 to 1.3 times what
