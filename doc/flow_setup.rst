@@ -338,7 +338,8 @@ corner, before the ECO:
      - 0.075
 
 The few registers that fall further than 0.05 ns are left to the ECO,
-which repairs hold on the extracted database. The SRAM inputs take twice
+which repairs hold on the extracted database (see ECO on the routed
+database). The SRAM inputs take twice
 the margin because a miss there needs a delay cell in the SRAM's pin
 field, where the ECO route is most crowded.
 
@@ -348,21 +349,36 @@ ECO on the routed database
 ``flow/eco.tcl`` takes the routed database and its OpenRCX extraction,
 with the capacitance times 1.12 at the slow corner and 0.88 at the fast
 corner, and repairs only what misses there: slew and capacitance with
-``repair_design``, then setup and hold. Before the repairs, a clock leaf
-whose registers lie across an SRAM from their leaf buffer (north and
-south of it, where no vertical layer passes) and see more than 150 ps of
-clock slew at slow hands those registers to a copy of the buffer amid
-them, fed from the leaf's input. A feed that then passes 8 loads shares
-them with copies of its own driver. On run 24 this took three leaves of
-a coarse-array gated tree from up to 161 ps of clock slew at typical to
-under 94 ps. The ECO runs twice, the second pass on the first pass's
-extraction, because the registers on a new leaf have no extracted clock
-wire in the first pass, and their hold (-0.090 ns at fast on run 24) is
-seen only in the second. A net that ``repair_design`` leaves
-over its slew or capacitance limit gets a ``buf_8`` beside its driver,
-and a net over the fanout of 8 keeps its seven nearest loads and hands the
-rest to a ``buf_4`` amid them. Every other cell is locked while the new and
-resized cells are legalized.
+``repair_design``, then setup and hold. A net that ``repair_design``
+leaves over its slew or capacitance limit gets a ``buf_8`` beside its
+driver, and a net over the fanout of 8 keeps its seven nearest loads and
+hands the rest to a ``buf_4`` amid them. Every other cell is locked while
+the new and resized cells are legalized.
+
+Hold is repaired to the signed-off constraints. The flow's extra 0.05 ns
+at the SRAM clock pins covers the step from estimated to extracted wires,
+which the ECO does not take, so the ECO removes it. Any delay added after
+the detailed route comes off setup slack that the detailed-route stage
+margin has to cover. The resizer takes the buffer with the most delay for
+its area, ``sg13g2_dlygate4sd3_1`` (0.24 ns at fast, 0.54 ns or more at
+slow), for a hold miss of any size, so the ECO holds the delay cells from
+it, and a miss gets ``sg13g2_buf_1`` stages (about 0.04 ns at fast and
+0.07 to 0.12 ns at slow each).
+
+A clock leaf whose registers lie across an SRAM from their leaf buffer
+(north and south of it, where no vertical layer passes) and see more than
+150 ps of clock slew at slow hands those registers to a copy of the
+buffer amid them, fed from the leaf's input (``flow/clock_leaves.tcl``).
+A feed that then passes 8 loads shares them with copies of its own
+driver. The copies are made on a global route of their own ahead of the
+global-route stage (``flow/global_route_leaves.tcl``), so that the
+stage's hold repair and the detailed route see them. The stage itself
+cannot make them, since ``repair_design`` stops on the parasitics that
+the edits leave in its session (EST-0104). The ECO applies the same rule
+to the extracted slews. Where it copies a leaf, it runs a second pass on
+the extraction of the first, because the new leaf has no extracted wire
+in the first pass and the hold of its registers is seen only in the
+second.
 
 The detailed router rewrites every routed wire that is not FIXED, and
 around a change it reroutes neighbours and clock trunks. In run 07 an ECO
@@ -638,25 +654,34 @@ the largest optimism, its 99.9th percentile and the margin the stage
 would need without that class. That shows which part of a margin is one
 class of endpoint and which is the spread of all of them.
 
-The table takes, stage by stage, the larger margin of three builds, each
-timed at the slow corner with sign-off's spread on 22,226 to 22,231
-constrained setup endpoints (the ``run`` column): run 18, the release
-build of commit 25b5646, run 19, a build of that commit at 4 threads, and
-run 20, the release build of commit cf82807. Run 21, a build of cf82807 at
-4 threads, wrote the same databases as run 20, with the same slack at
-every endpoint of every stage, so it gives no second route this time.
-Run 20 needs more than runs 18 and 19 at placement (3.22 against 2.91 ns),
-at the clock tree (2.18 against 1.54 ns) and at the detailed route (0.15
-against 0.14 ns). Those three margins therefore rest on run 20 alone, and
-were not tested on a build they did not come from.
+The table takes, stage by stage, the larger margin of the builds of the
+flow that the stage and the stages after it run, each timed at the slow
+corner with sign-off's spread on 22,226 to 22,231 constrained setup
+endpoints (the ``run`` column). Placement, the clock tree and the global
+route take the larger of run 18 (the release build of commit 25b5646),
+run 19 (a build of that commit at 4 threads) and run 20 (the release
+build of commit cf82807). Run 20 needs more than runs 18 and 19 at
+placement (3.22 against 2.91 ns) and at the clock tree (2.18 against
+1.54 ns), so those two margins rest on run 20 alone. Run 26, the first
+build with the present global route and ECO, needs less at all three
+(2.24, 1.17 and 0.54 ns).
 
-.. csv-table:: Stage margins, larger of runs 18, 19 and 20
+The detailed-route margin covers the delay that the ECO adds after the
+detailed route, so it is taken from run 26 alone, the only build of the
+present ECO: 0.196 ns of optimism, at
+``u_coarse_array.g_pe[0].next_pixel[5]``, whose hold the ECO repaired with
+one ``sg13g2_buf_1``. Without the coarse-array registers it would be
+0.07 ns (0.010 ns at a refine register). The margin has not been tested
+on a build it did not come from. An ECO hold repair that needs more
+than one ``sg13g2_buf_1`` stage on an endpoint can take more than it.
+
+.. csv-table:: Stage margins
    :file: stage_margins.csv
    :header-rows: 1
 
 ``optimism_ns`` is over every shared endpoint, and ``worst_optimism_ns``
 over the 1,000 worst endpoints of the final database. The margin is taken
-from the first. By class, on run 20:
+from the first. By class, on run 26:
 
 .. list-table::
    :header-rows: 1
@@ -667,40 +692,37 @@ from the first. By class, on run 20:
      - margin without that class (ns)
      - left by
    * - placement
-     - 3.165 ns at ``u_wqm.u_macro/A_ADDR[6]``
-     - SRAM inputs, 301 of 422 above 1 ns
-     - 2.18
-     - clock-gate enables, 2.120 ns
+     - 2.181 ns at ``u_dec.u_macro/A_DIN[1]``
+     - SRAM inputs, 246 of 422 above 1 ns
+     - 1.36
+     - coarse-array registers, 1.304 ns
    * - clock tree
-     - 2.122 ns at ``u_wqm.u_macro/A_ADDR[6]``
-     - SRAM inputs
-     - 1.50
-     - coarse-array registers, 1.445 ns
+     - 1.110 ns at ``u_command_decoder.matrix_index[3]``
+     - other registers
+     - 1.01
+     - coarse-array registers, 0.957 ns
    * - global route
-     - 0.880 ns at ``u_fs_interface.recon_word[33]``
-     - other registers (0.459 ns at the 99.9th percentile)
-     - 0.76
-     - coarse-array registers, 0.708 ns
+     - 0.488 ns at ``u_fs_interface.recon_word[24]``
+     - other registers (0.399 ns at the 99.9th percentile)
+     - 0.41
+     - coarse-array registers, 0.360 ns
    * - detailed route
-     - 0.098 ns at ``u_wqm.u_macro/A_DIN[24]``
-     - SRAM inputs
-     - 0.10
-     - other registers, 0.046 ns
+     - 0.196 ns at ``u_coarse_array.g_pe[0].next_pixel[5]``
+     - coarse-array registers (0.045 ns at the 99.9th percentile)
+     - 0.07
+     - other registers, 0.010 ns
 
-The systematic part sits in the SRAM inputs up to the clock tree, where
-the hold repair still adds delay cells to the address and data paths
-after placement, and in the clock-gate enables, whose source registers
-and gates are cloned and buffered late. From the global route on, the
-largest optimism is a single register and the classes lie close
-together, which is the spread of the estimate. On run 18 the largest
-optimism at placement and the clock tree was 2.841 and 1.466 ns, also at
-a WQM address input (``A_ADDR[4]``). Why it rose on run 20 was not
-analysed.
+The systematic part sits in the SRAM inputs at placement, where the hold
+repair of the clock tree and the global route still adds delay cells to
+the address and data paths. From the clock tree on, the largest optimism
+is a single register and the classes lie close together, which is the
+spread of the estimate. At the detailed route the SRAM inputs take
+0.005 ns at most.
 
-Run 20 passes the check with this table, and no endpoint that met its
-stage's margin failed at the final database. Runs 18 and 19 passed with
-their own table, and were not checked again with this one, since their
-databases are not kept.
+Run 26 passes the check with this table, and no endpoint that met its
+stage's margin failed at the final database. Runs 18 to 20 passed with
+their own tables. Runs 18 and 19 were not checked again with this one,
+since their databases are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -709,27 +731,32 @@ databases are not kept.
      - margin (ns)
      - run 18 needs (ns)
      - run 20 needs (ns)
-     - endpoints of run 20 that met it
+     - run 26 needs (ns)
+     - endpoints of run 26 that met it
    * - placement
      - 3.22
      - 2.90
      - 3.22
-     - 19,735 of 22,229
+     - 2.24
+     - 19,776 of 22,228
    * - clock tree
      - 2.18
      - 1.52
      - 2.18
-     - 21,097 of 22,229
+     - 1.17
+     - 21,241 of 22,228
    * - global route
      - 0.96
      - 0.96
      - 0.93
-     - 22,055 of 22,231
+     - 0.54
+     - 22,154 of 22,229
    * - detailed route
-     - 0.15
+     - 0.25
      - 0.14
      - 0.15
-     - 22,221 of 22,231
+     - 0.25
+     - 22,229 of 22,229
 
 Running the checks
 ------------------
@@ -764,18 +791,17 @@ Each check has a case that must fail:
 Open points
 -----------
 
-- 154 of the 1,000 worst endpoints lie beyond 150 ps on run 24 (median
-  -3 ps, from -197 to +313 ps; 139 worse at the global route than
-  extracted and 15 better), with the 0.5 ns transition limit at the
+- 148 of the 1,000 worst endpoints lie beyond 150 ps on run 26 (median
+  +8 ps, from -240 to +340 ps; 101 worse at the global route than
+  extracted and 47 better), with the 0.5 ns transition limit at the
   global route. Where extraction is worse, the largest gaps are the
-  command decoder's matrix index and queue tail and the refine's chroma
-  ``formed`` registers. Run 22,
-  without the limit, had 317 beyond (median -10 ps, from -503 to
-  +768 ps), run 20 288, run 18 441, run 15 389, run 14 413 and run 11
-  317.
-- What is left is mostly pessimism of the estimate (139 of 154), which
+  command decoder's received column and queue tail and the quantizer
+  scale code. Run 24 had 154 beyond, run 22, without the limit, 317
+  (median -10 ps, from -503 to +768 ps), run 20 288, run 18 441, run 15
+  389, run 14 413 and run 11 317.
+- What is left is mostly pessimism of the estimate (101 of 148), which
   the net-by-net diagnosis of runs 14 and 22 puts on short nets. The
-  paths of run 24 were not compared net by net. The estimate joins each pin to the centre of its GCell (7.2 um) on the
+  paths of runs 24 and 26 were not compared net by net. The estimate joins each pin to the centre of its GCell (7.2 um) on the
   layer above the pin, and GCell centres to each other. A two-pin net
   whose pins are under 8 um apart but in neighbouring GCells reads 1.9 fF
   against 0.6 to 1.0 fF extracted, since it gains a whole GCell step, and

@@ -195,7 +195,7 @@ Clocks and resets
 They are asynchronous to each other, and every crossing between them is
 inside the block. Each clock drives a root buffer beside its pin. The
 chip balances its own registers at the ports against the block's
-insertion delay, measured on the extracted release build (run 24 of the
+insertion delay, measured on the extracted release build (run 26 of the
 run table):
 
 .. list-table::
@@ -208,26 +208,26 @@ run table):
      - largest (ns)
    * - ``core_clk``
      - slow_1p08V_125C
-     - 1.638
-     - 1.877
-     - 2.170
+     - 1.658
+     - 1.897
+     - 2.187
    * - ``core_clk``
      - fast_1p32V_m40C
-     - 0.739
-     - 0.846
-     - 1.107
+     - 0.744
+     - 0.858
+     - 1.048
    * - ``fs_clk``
      - slow_1p08V_125C
-     - 1.139
-     - 1.198
-     - 1.238
+     - 1.137
+     - 1.197
+     - 1.240
    * - ``fs_clk``
      - fast_1p32V_m40C
-     - 0.496
-     - 0.527
-     - 0.558
+     - 0.495
+     - 0.526
+     - 0.560
 
-The SRAM clock pins arrive at 1.676 to 1.751 ns at slow, all of them
+The SRAM clock pins arrive at 1.674 to 1.771 ns at slow, all of them
 ahead of the mean, since the tree meets part of their input hold.
 
 Each domain's reset is asserted asynchronously and released through a
