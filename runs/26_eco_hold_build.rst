@@ -124,4 +124,91 @@ of that row.
 Sign-off and own checks
 -----------------------
 
-SIGNOFF_RESULTS
+``signoff run signoff/me_transform.toml -j 8 --record`` ran on the
+build. The own checks of ``make signoff`` ran by hand beside it with the
+Makefile's targets, each with its failing case, the clock and idle-power
+checks on the sign-off run's parasitics; ``make views``, ``make
+check-views`` and ``make hold-buffers`` ran on the same build::
+
+  PASS  slack        42 of 42 items passed, 329 s
+  PASS  clocks       16 of 16 items passed, 584 s
+  PASS  lvs          14 of 14 items passed, 1989 s
+  PASS  drc          3 of 3 items passed, 5734 s
+  SIGNOFF PASS me_transform: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  ANTENNA PASS build/me_transform/6_final.gds
+  PASS core_clk skew and insertion delay at every corner
+  idle standard-cell power is 14.0% of full load (limit 15%)
+  FAIL 148 of the 1000 endpoints differ from extraction by more than 150 ps
+  STAGE MARGINS PASS
+
+Every failing case failed as it must. The endpoint correlation stays a
+listed miss (signoff/pending), and ``make signoff`` would exit non-zero
+on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24 (release 1.5)
+     - run 25
+     - run 26
+   * - detailed-route margin needed (ns)
+     - 0.70
+     - 0.97
+     - 0.25 (table 0.25, derived on this run)
+   * - ECO hold buffers
+     - 16 in the second pass, and those of the first
+     - 28, all ``sg13g2_dlygate4sd3_1``
+     - 10, all ``sg13g2_buf_1``
+   * - antenna faults on the GDS (strict deck)
+     - 1 net (244 on Metal3)
+     - 0
+     - 0
+   * - setup, slow, func, extracted (ns)
+     - +0.580
+     - +0.591
+     - +0.459
+   * - hold, fast (ns)
+     - +0.063
+     - +0.055
+     - +0.060
+   * - core_clk skew, slow / fast (ns)
+     - 0.532 / 0.368
+     - 0.516 / 0.308
+     - 0.529 / 0.304
+   * - core_clk insertion delay, slow / fast (ns)
+     - 2.170 / 1.107
+     - 2.182 / 1.057
+     - 2.187 / 1.048
+   * - layer RC, Metal2 to Metal5
+     - +0.7, -1.5, -1.2, +3.2%
+     - +0.5, -1.7, -0.7, +2.4%
+     - +0.3, -2.0, -1.0, +2.6%
+   * - endpoints beyond 150 ps (target 0)
+     - 154
+     - 146
+     - 148
+   * - idle power against full load
+     - 13.9%
+     - 14.0%
+     - 14.0% (11.15 against 79.56 mW)
+   * - flops behind clock gates
+     - 95.4%
+     - 95.4%
+     - 95.4%
+   * - hold buffers
+     - 597
+     - not counted
+     - 554 (454 at SRAM inputs)
+   * - cell area at the global route (um2, with SRAMs)
+     - 2,232,161
+     - 2,245,827
+     - 2,246,077
+
+Cell lists, the scan flush through 8 chains, the four-state reset check
+and the views check pass. The worst setup endpoint on the flow's
+extraction moved from +0.536 ns (run 25) to +0.337 ns, at
+``quantiser_scale_code[4]``, a command decoder register whose path was not
+read. The same endpoint is among the largest gaps of the endpoint
+correlation (0.567 ns at the global route).

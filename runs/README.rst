@@ -339,3 +339,33 @@ Each run has its own record beside this file.
      - 0
      - 2,245,827 with SRAMs at the global route
      - 25_sram_diodes.rst
+   * - 26a clock leaves in the global-route session, incremental route
+     - 55c146b
+     - global route, stopped by EST-0104 in repair_design
+     - -0.099 (global route, before repair)
+     - n/a
+     - -0.080 (before repair)
+     - 0
+     - n/a
+     - n/a
+     - 26_eco_hold_build.rst
+   * - 26b the same with a full second route
+     - 8f79139
+     - global route, stopped by EST-0104 in repair_design
+     - -0.169 (global route, before repair)
+     - n/a
+     - -0.045 (before repair)
+     - 0
+     - n/a
+     - n/a
+     - 26_eco_hold_build.rst
+   * - 26 release build, clock leaves ahead of the global route, ECO hold with buf_1
+     - b7f1c31
+     - sign-off, PASS with the record; own checks miss the endpoint correlation (148)
+     - +0.459 (func, slow, extracted)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 2,246,077 with SRAMs at the global route
+     - 26_eco_hold_build.rst
