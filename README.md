@@ -133,12 +133,6 @@ writes (see Open).
   slew, capacitance and fanout, clock slew at typical, coverage,
   RTL against netlist, equivalence, gate-level simulation, crossings,
   DRC, LVS, antenna, routing, power and IR drop.
-- Antennas at the SRAM pins (runs/25 and 26). Every SRAM input, and every
-  gate that an SRAM output drives, has a diode beside it, and `make
-  check-antennas` finds no fault on the GDS of runs/26 (runs/24: 244 at
-  `u_pred.u_macro/B_ADDR[7]`). The sign-off command's antenna check sees
-  an SRAM only through its LEF, so the item keeps a `tool:` row in
-  `signoff/pending`, with this check standing in.
 - Detailed-route stage margin (runs/26). The ECO's hold buffers were
   `sg13g2_dlygate4sd3_1` cells that took up to 0.912 ns of setup after
   the detailed route (runs/25). The clock leaves across an SRAM are now
@@ -169,6 +163,14 @@ writes (see Open).
 
 ## Open
 
+- Antennas at the SRAM pins, a `tool:` row in `signoff/pending`. The
+  sign-off command's antenna check sees an SRAM only through its LEF, and
+  passed the GDS of runs/24, which breaks the kit's rule at
+  `u_pred.u_macro/B_ADDR[7]` (244 on Metal3 against 200). `make
+  check-antennas`, a stricter copy of the kit's deck run on the GDS,
+  stands in. The flow now puts a diode beside every SRAM input and every
+  gate that an SRAM output drives, and that check finds no fault on the
+  GDS of runs/26.
 - Endpoint correlation: 148 of the 1,000 worst endpoints lie beyond
   150 ps of extracted slack on runs/26 (154 on runs/24, 317 on runs/22,
   288 on runs/20), 101 worse at the global route than extracted and 47
